@@ -1,0 +1,1 @@
+"""Reference model of the Galium-GMP demap path."""

@@ -1,0 +1,1 @@
+Cell models for the project's own simulation runs. The sign-off tool brings its own.
