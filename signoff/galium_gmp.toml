@@ -1,0 +1,25 @@
+include = "signoff/galium_gmp.limits.toml"
+design = "designs/galium_gmp.json"
+patience = 4
+
+[files]
+synth = "build/galium_gmp/1_synth.v"
+odb = "build/galium_gmp/6_final.odb"
+gds = "build/galium_gmp/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/galium_gmp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/galium_gmp.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "client_pair"
+lef = "build/client_pair/views/client_pair.lef"
+gds = "build/client_pair/6_final.gds"
+lib = { slow = "build/client_pair/views/client_pair_slow.lib", typical = "build/client_pair/views/client_pair_typ.lib", fast = "build/client_pair/views/client_pair_fast.lib" }
