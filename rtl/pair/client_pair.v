@@ -1,6 +1,7 @@
 // Hardened partition serving two clients, with registers on every port
 module client_pair #(
-    parameter PTP_SLOTS = 4
+    // Event slots a client: 2, 4 or 8. Two came nearest the planned partition size.
+    parameter PTP_SLOTS = 2
 ) (
     input         core_clk,
     input         core_rst_n,
