@@ -61,6 +61,7 @@
       "rtl/top/status_counters.v",
       "rtl/top/word_packer.v",
       "rtl/top/word_queue.v",
+      "tb/galium_gmp_tb_pkg.sv",
       "tb/galium_gmp_tb.sv"
     ],
     "inc": [],
@@ -77,7 +78,8 @@
       "+test=jc_errors",
       "+test=burst",
       "+test=ptp_model",
-      "+test=ptp_slots"
+      "+test=ptp_slots",
+      "+test=ptp_mix"
     ],
     "instance": "dut.u_pair0"
   },

@@ -71,6 +71,7 @@
   "bench": {
     "top": "galium_gmp_tb",
     "files": [
+      "tb/galium_gmp_tb_pkg.sv",
       "tb/galium_gmp_tb.sv"
     ],
     "inc": [],
@@ -87,7 +88,8 @@
       "+test=jc_errors",
       "+test=burst",
       "+test=ptp_model",
-      "+test=ptp_slots"
+      "+test=ptp_slots",
+      "+test=ptp_mix"
     ]
   },
   "spec": "doc/plan.rst",

@@ -35,7 +35,8 @@ module galium_gmp (
     output [28:0]  scan_out
 );
 
-    // The top's own chains on scan_in[28:20] and scan_out[28:20] are stitched at scan insertion
+    // PENABLE is not used because a transfer starts on PSEL alone. The top's own chains on
+    // scan_in[28:20] and scan_out[28:20] are stitched at scan insertion.
 
     wire core_reset_n;
     wire test_enable = scan_en | test_mode;
@@ -302,11 +303,6 @@ module galium_gmp (
 
     assign scan_out[28:20] = 9'd0;
 
-    // PREADY is only driven in the access phase
-    wire apb_ready;
-
-    assign apb_pready = apb_ready & apb_penable;
-
     // Frequency words
     loop_filter u_loop_filter (
         .clk(core_clk),
@@ -354,7 +350,7 @@ module galium_gmp (
         .apb_pwrite(apb_pwrite),
         .apb_pwdata(apb_pwdata),
         .apb_prdata(apb_prdata),
-        .apb_pready(apb_ready),
+        .apb_pready(apb_pready),
         .apb_pslverr(apb_pslverr),
         .client_enable(client_enable),
         .lf_scale(lf_scale),

@@ -62,7 +62,7 @@ module register_file (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             client_enable <= 8'hFF;
-            lf_scale      <= 32'h191D_A8A2;
+            lf_scale      <= 32'h191D_FAEA;
             lf_gain       <= 16'd32768;
         end else if (request_valid && write && !error) begin
             if (address == CTRL)

@@ -1,0 +1,498 @@
+====================================
+Galium-GMP interface specification
+====================================
+
+This is what a testbench sees at the ports and registers of ``galium_gmp`` and
+of its partition ``client_pair``. Sizes, formats and the reasons behind them
+are in the specification.
+
+Top-level ports
+===============
+
+.. list-table:: ``galium_gmp``
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - \-
+     - 115 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``core_clk`` domain, active low
+   * - ``odu_data``
+     - in
+     - 128
+     - core
+     - beat, lane *k* in [8\ *k*\ +7:8\ *k*], lane 0 first
+   * - ``odu_trib``
+     - in
+     - 3
+     - core
+     - tributary of the beat, equal to the client number
+   * - ``odu_valid``
+     - in
+     - 1
+     - core
+     - the beat is valid
+   * - ``odu_sor``
+     - in
+     - 1
+     - core
+     - overhead beat, the first beat of a row
+   * - ``odu_sof``
+     - in
+     - 1
+     - core
+     - with ``odu_sor``, the overhead beat of row 1
+   * - ``tx_clk``
+     - in
+     - 1
+     - \-
+     - from the SerDes group, 200 to 250 ppm above 62.5 MHz
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``tx_clk`` domain, active low
+   * - ``client_data``
+     - out
+     - 160
+     - tx
+     - client *c* in [20\ *c*\ +19:20\ *c*], first symbol in [9:0], second in
+       [19:10], bit 0 of a symbol is 8B/10B bit *a*, first on the line
+   * - ``client_valid``
+     - out
+     - 8
+     - tx
+     - client *c* in bit *c*, the two symbols are valid
+   * - ``client_pi``
+     - out
+     - 128
+     - tx
+     - client *c* in [16\ *c*\ +15:16\ *c*], phase-interpolator word
+   * - ``apb_clk``
+     - in
+     - 1
+     - \-
+     - 50 MHz
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - async
+     - reset of the ``apb_clk`` domain, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - byte address, [1:0] ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb
+     - APB3
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - apb
+     - APB3
+   * - ``apb_prdata``
+     - out
+     - 32
+     - apb
+     - APB3, valid with ``apb_pready`` on a read
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - apb
+     - APB3
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - \-
+     - 0 in functional mode, 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - \-
+     - chains, [4\ *i*\ +3:4\ *i*] of partition *i*, [22:16] the top's
+       ``core_clk`` chains, [23] its ``apb_clk`` chain
+
+Partition ports
+===============
+
+``client_pair`` *i* serves clients 2\ *i* (low half of each pair field) and
+2\ *i*\ +1 (high half). All ports are registered inside the partition. The
+parameter ``PTP_SLOTS`` defaults to 4, and 2 or 8 are accepted. Any other value stops
+elaboration.
+
+.. list-table:: ``client_pair``, north edge (``core_clk``)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - clock and reset
+   * - ``wr_valid``
+     - in
+     - 2
+     - one word for the client in this cycle
+   * - ``wr_data``
+     - in
+     - 64
+     - [31:0] and [63:32], the tributary's data bytes in order, four to a
+       word, first byte in [7:0]
+   * - ``freq_word``
+     - in
+     - 64
+     - frequency word per client
+   * - ``freq_load``
+     - in
+     - 2
+     - one-cycle strobe, a new frequency word
+   * - ``fill_level``
+     - out
+     - 10
+     - [4:0] and [9:5], published superblocks not yet read, 0 to 30
+   * - ``stat_event``
+     - out
+     - 10
+     - one-cycle pulses, [4:0] and [9:5], bit 0 delineation lost, 1 superblock
+       CRC error, 2 superblock dropped, 3 event message not tagged, 4 event
+       message tagged
+   * - ``stat_locked``
+     - out
+     - 2
+     - delineation in SYNC, level
+   * - ``stat_tx_valid``
+     - out
+     - 1
+     - one-cycle strobe, a ``tx_clk`` counter value has arrived
+   * - ``stat_tx_select``
+     - out
+     - 3
+     - {client, counter}, counter 0 corrected, 1 uncorrected, 2 slots retired,
+       3 underflows
+   * - ``stat_tx_value``
+     - out
+     - 16
+     - current value of the selected counter
+   * - ``cfg_enable``
+     - in
+     - 2
+     - client enabled, a disabled client is held flushed
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - [0] the ``core_clk`` chain, [3:1] the ``tx_clk`` chains
+
+.. list-table:: ``client_pair``, south edge (``tx_clk``)
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     - 1
+     - clock and reset
+   * - ``client_data``
+     - out
+     - 40
+     - [19:0] and [39:20], as at the top
+   * - ``client_valid``
+     - out
+     - 2
+     - as at the top
+   * - ``client_pi``
+     - out
+     - 32
+     - [15:0] and [31:16], as at the top
+
+ODU input
+=========
+
+A beat is 16 bytes of one OPU0 row of tributary ``odu_trib``, presented with
+``odu_valid`` high. A row is one overhead beat (``odu_sor`` high, and
+``odu_sof`` high as well in row 1) followed by 238 payload beats, and rows 1 to
+4 make a frame of 4 x 238 x 16 = 15,232 payload bytes. The block has no ready
+signal and takes a beat in any cycle. ``odu_sor`` and ``odu_sof`` are ignored
+while ``odu_valid`` is low. Byte positions restart at each ``odu_sof`` beat, and
+a row with the wrong number of beats misplaces that tributary's bytes until
+the next one.
+
+Lanes 0 and 1 of an overhead beat carry OPU0 columns 15 and 16. Lanes 2 to 15
+are ignored.
+
+.. list-table:: Overhead beat
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Row
+     - Lane 0 (column 15)
+     - Lane 1 (column 16)
+   * - 1
+     - JC4, CnD[9:5] in [7:3]
+     - JC1, Cm[13:6]
+   * - 2
+     - JC5, CnD[4:0] in [7:3]
+     - JC2, {Cm[5:0], II, DI}
+   * - 3
+     - JC6, CRC-5 in [7:3]
+     - JC3, CRC-8 over JC1 and JC2
+   * - 4
+     - PSI, ignored
+     - reserved, ignored
+
+CRC-8 uses x^8 + x^3 + x^2 + 1 and CRC-5 uses x^5 + x^4 + x^2 + 1 over
+CnD[9:0], both with initial value 0, MSB first. The low three bits of JC4 to
+JC6 are 0. The JC bytes of frame *f* give Cm and CnD for frame *f* + 1. When
+CRC-8 fails, the previous Cm is kept for the next frame, and when CRC-5 fails
+the previous CnD is kept. Each failure is counted. After reset, and until its
+first good JC, a client's Cm is 0, and Cm = 0 carries no data. Payload byte *j*
+(1 to 15,232, row by row, lane 0 first) is a data byte when
+(*j* x Cm mod 15,232) < Cm.
+
+Input rule
+----------
+
+At most two beats of one tributary may arrive in any eight
+consecutive cycles. A pattern that breaks the rule can overflow that client's
+eight-word queue. The words that do not fit are dropped and counted (DROP), the
+client's queue and write side are flushed, and delineation hunts again. Other
+clients are not affected.
+
+Client outputs
+==============
+
+``tx_clk`` must run at least 200 ppm above 62.5 MHz, so that a port is faster
+than any client at +100 ppm, and at most 250 ppm above it, the frequency at
+which timing is closed.
+
+A client's output carries one pair slot per ``tx_clk`` cycle. When
+``client_valid`` is high, ``client_data`` holds two 8B/10B symbols with the
+running disparity chained from the first to the second and on to the next
+valid pair. When it is low, ``client_data`` carries no symbols and its value is
+not defined. ``client_pi`` is the upper half of the client's phase accumulator
+after the addition that made this pair slot.
+
+Idles are /I1/ (K28.5 D5.6) when the running disparity before the K28.5 is
+positive and /I2/ (K28.5 D16.2) when it is negative. Before the read side has
+started, and after an underflow, all valid pairs are idles.
+
+The latency from a buffer read to the pins is 12 ``tx_clk`` cycles and does
+not change. The correction field of a corrected message has gained its
+residence within one count (16 ns) plus 250 ppm of the residence, where the
+residence runs from the ``core_clk`` edge that writes the buffer word holding
+the frame's /S/ to the ``tx_clk`` edge that puts the /S/ symbol on
+``client_data``. The UDP checksum of a corrected message over IPv4 is zero, and
+its FCS is the received FCS with the same error syndrome, so a bad FCS stays
+bad. Frames that were not corrected pass unchanged.
+
+APB registers
+=============
+
+The slave is APB3 on ``apb_clk``. It starts a transfer on any cycle with
+``apb_psel`` high, and completes it in the access phase with ``apb_pready``.
+The number of wait states is not fixed. An access to a ``core_clk`` register
+crosses to ``core_clk`` and back, which takes about ten ``apb_clk`` cycles at
+the nominal clocks and never more than 32. ID is answered in the ``apb_clk``
+domain.
+
+``apb_pslverr`` is 1 for an unmapped address, for a write to a read-only
+register (the write is ignored), and for any access other than ID while
+``core_clk`` is in reset. Unused bits read 0 and ignore writes.
+
+.. list-table:: Common registers
+   :header-rows: 1
+   :widths: 10 14 8 68
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4741_0001
+   * - 0x004
+     - CTRL
+     - RW
+     - [7:0] client enable, reset 0xFF
+   * - 0x008
+     - LF_SCALE
+     - RW
+     - loop filter scale, reset 421,479,457 (0x191F_4421), see below
+   * - 0x00C
+     - LF_GAIN
+     - RW
+     - [15:0] fill gain, reset 4,096
+   * - 0x010
+     - STATUS
+     - RO
+     - [7:0] delineation in SYNC, per client
+
+Client *c* (0 to 7) has eight read-only registers at 0x100 + 0x20 x *c*. All
+counters are 16 bits and wrap.
+
+.. list-table:: Client registers
+   :header-rows: 1
+   :widths: 10 14 38 38
+
+   * - Offset
+     - Name
+     - [15:0]
+     - [31:16]
+   * - 0x00
+     - CM
+     - [13:0] Cm in use
+     - [25:16] CnD, [30] II, [31] DI of the last good JC
+   * - 0x04
+     - FREQ
+     - last frequency word sent, [31:0]
+     -
+   * - 0x08
+     - JC_ERR
+     - CRC-8 errors
+     - CRC-5 errors
+   * - 0x0C
+     - DROP
+     - words dropped by the queue
+     - superblocks dropped, buffer full
+   * - 0x10
+     - SB
+     - superblock CRC errors
+     - delineation losses
+   * - 0x14
+     - PTP_WR
+     - event messages tagged
+     - event messages not tagged, slots full
+   * - 0x18
+     - PTP_RD
+     - messages corrected
+     - event messages uncorrected, no slot
+   * - 0x1C
+     - RD_ERR
+     - slots retired
+     - underflows
+
+FREQ reads 0 until the client's first frequency word. PTP_RD and RD_ERR are
+copies of counters in the ``tx_clk`` domain, which send their values in turn,
+one per crossing. A round of eight values takes about 1.5 us (estimate), and
+the copies are exact 5 us after the client's traffic stops.
+
+The loop filter computes a client's frequency word once per frame as
+floor((8 x Cm + CnD) x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated to 0
+and 2^32 - 1, where N is the number of ``core_clk`` cycles between the client's
+last two ``odu_sof`` beats and *fill* is its buffer fill in superblocks. The
+reset value of LF_SCALE is for ``core_clk`` at 115 MHz and ``tx_clk`` at 62.5
+MHz. Software must write round(2^32 x (64 / 1,200) x f_core /
+f_tx) for the clocks in use (421,395,178 for ``tx_clk`` at +200 ppm), because
+the fill term corrects only ±14.3 ppm.
+
+Resets
+======
+
+Each reset can be asserted alone, at any time and in any order. No port
+accepts a transfer while the logic behind it is in reset, and that includes
+the two or three cycles of its own clock that the reset synchronizer takes
+after release. A beat in the first three ``core_clk`` cycles after
+``core_rst_n`` rises can therefore be ignored. The APB side sees ``core_clk``'s
+reset through its own synchronizer, so an access whose setup phase falls
+within three ``apb_clk`` cycles of either edge of ``core_rst_n`` can complete
+with or without ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``core_rst_n``
+     - Beats are ignored. The read sides of all clients are flushed, so their
+       valid pairs are idles, and their event slots are empty. APB accesses other than
+       ID complete with ``apb_pslverr``, including one in progress when the
+       reset arrives. The ``tx_clk`` counters keep their values.
+     - CTRL, LF_SCALE, LF_GAIN and all counters have their reset values.
+       PTP_RD and RD_ERR read 0 until the ``tx_clk`` counters' values
+       arrive again. Each client's Cm is 0 until its first good JC, and the
+       loop filter sends its first frequency word within three frames. Writing restarts at the first complete
+       superblock after delineation, and the read side starts at 15
+       superblocks.
+   * - ``tx_rst_n``
+     - ``client_valid`` is low. Each client's write side drops its words and
+       holds, its slots are empty and its fill is 0. The top keeps running
+       and its counters keep counting.
+     - The ``tx_clk`` counters are 0, the accumulators use the default word
+       (FREQ_DEFAULT, 4,294,537,799) until the next frequency word, and writing restarts as after a core
+       reset.
+   * - ``apb_rst_n``
+     - ``apb_pready`` is low. An access in progress is abandoned, and a write
+       that had already crossed may still take effect. The ``core_clk``
+       registers keep their values.
+     - An access that is waiting when the reset ends, or that starts in the
+       first cycle after it, is served normally. It never completes with the
+       response of an abandoned access.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - APB access while its crossing from the last access is still finishing
+     - The access waits with ``apb_pready`` low. Accesses never overlap.
+   * - Counter read while the counter counts
+     - Both halves are taken in one ``core_clk`` cycle between the setup phase
+       and completion. Whether an increment in that window is included is
+       free.
+   * - Write to CTRL, LF_SCALE or LF_GAIN during a loop-filter computation
+     - The computation uses the old or the new value, and the order is free.
+       The next computation uses the new value.
+   * - Frequency word loaded while the last one is still crossing
+     - The newer value replaces the pending one and is sent when the current
+       transfer ends. The latest value wins, and a value in between can be
+       skipped.
+   * - Slot push and pop in one cycle
+     - Push and pop act on different entries and both take effect. The write
+       side sees a pop two to three ``core_clk`` cycles late, so a push can find
+       the slots full for that long after a slot was freed. The message is
+       then not tagged and is counted.
+   * - Slot pushed just before its superblock is read
+     - A slot is pushed before its superblock is published, and the read side
+       looks for it at least four ``tx_clk`` cycles after it sees the
+       publication, so it always finds it.
+   * - Port A write and tagger read-back in one cycle
+     - The write goes first and the read-back waits for a cycle without one.
+       They never address the same word, because the tagger reads a finished
+       superblock and the writes go to the next slot.
+   * - Port A write and port B read of one word
+     - Cannot happen. Port B reads only published superblocks and port A
+       writes only the unpublished one.
+   * - Client disabled in CTRL
+     - The client is flushed like a ``core_clk`` reset of that client alone, its
+       words are dropped and no frequency word is sent for it. Enabling it restarts writing at the first
+       complete superblock after delineation.

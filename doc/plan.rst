@@ -1,0 +1,666 @@
+========================
+Galium-GMP specification
+========================
+
+Galium-GMP recovers eight Gigabit Ethernet cell-site links from the eight ODU0
+tributaries of one OTU2. It takes OPU0 rows from the ODU2 demultiplexer to its
+north, undoes the GMP mapping and the GFP-T transcoding, and sends each client
+to the SerDes group to its south as 8B/10B symbols with a phase-interpolator
+word. On the way it adds the residence time of each PTP event message to the
+message's correction field.
+
+The block is a 6:1 strip in IHP SG13G2. The top level (``galium_gmp``) holds the
+demapping pipeline that all clients share, a time-shared loop filter and the
+APB registers. Four copies of one hardened partition (``client_pair``) sit in a
+row below it, and each serves two clients with one two-port SRAM per client.
+Ports and registers are specified in the interface specification.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 12 14 30 16 12
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Cell limit
+   * - top
+     - ``galium_gmp``
+     - 1
+     - 12,000
+     - 24,000
+   * - partition
+     - ``client_pair``
+     - ``u_pair0`` to ``u_pair3``, pair *i* serving clients 2\ *i* and 2\ *i*\ +1
+     - 16,000
+     - 32,000
+
+With four partitions the block has about 76,000 placed cells and eight SRAMs.
+The partition's size is set mostly by ``PTP_SLOTS``, the number of PTP event
+slots per client. It is planned at 4, and 2 and 8 are also legal. The first
+synthesis sets it to the legal value whose partition comes nearest 16,000
+cells. Fewer slots limit how many event messages can wait in one buffer, not
+the throughput.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 18 38
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Uncertainty (setup / hold)
+     - Domain
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - 40 ns
+     - 0.3 / 0.05 ns
+     - ODU input, top pipeline, loop filter, core side of the registers,
+       partition write sides, SRAM A ports
+   * - ``tx_clk``
+     - 15.996 ns (62.5 MHz + 250 ppm)
+     - 40 ns
+     - 0.4 / 0.05 ns
+     - partition read sides, SRAM B ports, client outputs
+   * - ``apb_clk``
+     - 20.0 ns (50 MHz)
+     - 40 ns
+     - 0.5 / 0.05 ns
+     - APB3 slave front end
+
+The three clocks are asynchronous to each other in both modes. In ``shift``
+mode ``scan_en`` and ``test_mode`` are 1 and all three roots run at 25 MHz.
+Every clock has its own active-low reset (``core_rst_n``, ``tx_rst_n``,
+``apb_rst_n``), asserted asynchronously and released through a two-flop
+synchronizer in each level that uses it, so a partition never depends on a
+reset synchronized two millimetres away. ``test_mode`` bypasses the
+synchronizers.
+
+Rates
+=====
+
+An ODU0 frame is 4 x 3,824 bytes and reaches us as 4 x 239 = 956 beats of 16
+bytes, so a tributary sends one beat per 128 bits of ODU0. At 1,244,160 kbit/s
+that is 9.72 M beats/s per tributary and 77.76 M beats/s (9.953 Gb/s) for
+eight. The top accepts one beat per core cycle, 115 M beats/s or 14.72 Gb/s, so
+the input is about 68% busy. The 20 ppm server tolerance does not change these
+figures at the precision given.
+
+Each client's GFP-T stream runs at 1,171,875 kbit/s. One 75-byte (600-bit)
+GFP-T frame carries one superblock of 64 characters, and 64 characters at 125
+Mcharacters/s take 512 ns, the time that 600 bits take at that rate. Per
+client this is 10.19 stream bits or 0.32 words of 32 bits per core cycle, so
+the partition's interface of one word per client per cycle is 32% busy.
+
+A client port carries 20 bits per ``tx_clk`` cycle. At 62.5 MHz that is
+1,250.000 Mbaud, while a client at +100 ppm sends 1,250.125 Mbaud. The
+frequency word cannot exceed one, so the port must always be faster than the
+client, and ``tx_clk`` must run at least 200 ppm above 62.5 MHz (62.5125 MHz,
+1,250.25 Mbaud). A client at +100 ppm then needs 1.0001 / 1.0002 = 0.9999 of
+the port's capacity. Timing is closed at 15.996 ns, which is 62.5156 MHz
+(+250 ppm), so ``tx_clk`` may run between +200 and +250 ppm.
+
+GMP demapping
+=============
+
+The OPU0 payload is 15,232 bytes per frame. The ODU0 frame rate is
+1,244,160 kbit/s / 122,368 bits = 10,167.36 frames/s (98.354 us a frame), so the
+payload carries 15,232 x 8 x 10,167.36 = 1,238,954.31 kbit/s. A client of
+1,171,875 kbit/s fills on average
+
+   Cm = 15,232 x 1,171,875 / 1,238,954.31 = 14,407.31 bytes per frame.
+
+With the client at -100 ppm and the server at +20 ppm the mean falls to
+14,405.58, and in the opposite case it rises to 14,409.04. A frame's Cm is an
+integer, so it takes values from 14,405 to 14,410. This fits the 14-bit Cm
+field with room to spare, and about 825 bytes of each frame are stuff.
+
+Payload byte *j* of a frame (1 to 15,232, row by row, lane 0 first) is data when
+(*j* x Cm mod 15,232) < Cm. For a beat we need all 16 positions at once, so the
+per-client context holds the value for the beat's first byte and advances it
+by 16 x Cm mod 15,232 per payload beat. With Cm = 14,407 the step is 2,032, and
+a payload beat carries 15.13 data bytes on average. The JC bytes of one frame
+give Cm and CnD for the next. CnD is used only by the loop filter.
+
+Client stream format
+====================
+
+The data bytes of a tributary form a continuous stream of 75-byte GFP-T frames,
+one superblock each.
+
+.. list-table:: GFP-T frame
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Bytes
+     - Content
+   * - 0-1
+     - PLI = 71 (0x0047), MSB first
+   * - 2-3
+     - cHEC, CRC-16 over bytes 0-1
+   * - 4-5
+     - type 0x1000 (not checked)
+   * - 6-7
+     - tHEC, CRC-16 over bytes 4-5 (not checked)
+   * - 8-71
+     - blocks 0 to 7 of the superblock, 8 bytes each
+   * - 72
+     - flag byte, bit 7 for block 0 down to bit 0 for block 7
+   * - 73-74
+     - superblock CRC-16 over bytes 8-72
+
+All CRC-16s here use x^16 + x^12 + x^5 + 1, initial value 0, MSB first. The
+four core-header bytes are XORed with B6 AB 31 E0 on the line. Bytes 4 to 74
+are scrambled with the self-synchronous x^43 + 1 scrambler, MSB of each byte
+first, whose state runs on across frames and holds during core headers. The
+descrambler's output bit is the input bit XOR the input bit received 43
+payload bits earlier.
+
+Delineation runs per client. In HUNT each byte position is tested for a PLI
+of 71 with a correct cHEC. In PRESYNC the next header, 75 bytes on, must also
+be correct, or the client goes back to HUNT. In SYNC one incorrect header sends
+it to HUNT and counts a delineation loss. The buffer takes only frames found
+in SYNC, starting with the first complete superblock. A superblock whose CRC-16
+fails is still written and counted.
+
+A block with flag 0 holds eight data characters in order. A block with flag 1
+holds at least one control character. It starts with control octets
+{more[7], position[6:4], code[3:0]}, where *more* is 1 when another control
+octet follows and *position* is the character's place 0 to 7 in the block. The
+data characters follow in order and fill the remaining places.
+
+.. list-table:: Control codes
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Code
+     - Character
+   * - 0 to 7
+     - K28.0 to K28.7
+   * - 8, 9, 10, 11
+     - K23.7 (/R/), K27.7 (/S/), K29.7 (/T/), K30.7 (/V/)
+   * - 12
+     - 10B_ERR, sent as /V/
+   * - 13 to 15
+     - reserved, sent as /V/
+
+A frame is /S/, preamble, SFD, the MAC frame with its FCS, then /T/ /R/ (and a
+second /R/ to end on an even character) and idles. /S/ and all commas are on
+even characters. A transmitter may drop one preamble octet, so the SFD and all
+later bytes can fall in either lane, and all fields are located from the SFD.
+
+Top pipeline
+============
+
+.. list-table:: Top level, ``core_clk``
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - ``odu_ingress``
+     - input registers at the north pins, beat type
+   * - 2
+     - ``jc_decode``
+     - per client JC1 to JC6 capture, CRC-8 on Cm, CRC-5 on CnD
+   * - 3-4
+     - ``sigma_delta``
+     - context loop that reads the client's position, marks 16 lanes data or
+       stuff and writes back the advanced position, with a bypass for the same
+       client on the next cycle
+   * - 5-6
+     - ``byte_compactor``
+     - prefix counts and a log shifter pack the data bytes to the low lanes
+   * - 7
+     - ``word_packer``
+     - second context loop, holding a residue of 0 to 3 bytes per client, up
+       to four words out
+   * - 8
+     - ``word_queue`` x 8
+     - eight words per client, one word per cycle to the partition
+
+Beats of one client can arrive back to back, which is why both context loops
+close in one cycle. A beat brings at most 16 data bytes, which with a residue
+of three bytes makes at most four words. The input rule allows two beats of
+one tributary in any eight cycles, so at most eight words arrive while eight
+leave, and an eight-word queue holds the worst burst. A beat pattern outside
+the rule can overflow the queue, with the result given in the interface
+specification.
+
+The loop filter visits each client once per frame, after that client's JC
+bytes are decoded. It divides the frame's stream bits (8 x Cm + CnD) by the
+frame period N in core cycles (11,311 nominal), scales the result by LF_SCALE
+and adds LF_GAIN times the fill error in superblocks. The exact formula is
+given with the registers in the interface specification. The word is the
+client's pair rate as a fraction of ``tx_clk``. A stream bit is worth 64/1,200
+of a pair, and a core cycle 115/62.5 of a ``tx_clk`` cycle, so
+
+   LF_SCALE = 2^32 x (64 / 1,200) x (f_core / f_tx),
+
+which is 421,479,457 (0x191F4421) for 115 MHz and 62.5 MHz, the reset value.
+The fill term spans only 15 x 4,096 / 2^32 = ±14.3 ppm (0.95 ppm per
+superblock), while ``tx_clk`` runs at least 200 ppm fast, so LF_SCALE must be
+written for the clocks in use. With the reset value and a fast ``tx_clk`` the
+word saturates near one and the buffer drains. A residual ratio error of
+10 ppm leaves the fill about 10 superblocks from the middle.
+
+Partition
+=========
+
+Each client has a write side on ``core_clk`` and a read side on ``tx_clk``
+around one RM_IHPSG13_2P_512x32_c2_bm_bist. Port A writes and reads back for
+the event tagger. Port B only reads.
+
+Buffer
+------
+
+The buffer holds 30 superblock slots of 17 words (words 0 to 509, with 510 and
+511 unused).
+
+.. list-table:: Slot *s*
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word
+     - Content
+   * - 17\ *s*
+     - flag byte in [31:24], CRC error in [23], zero below, written last
+   * - 17\ *s* + 1 + 2\ *b*
+     - bytes 0 to 3 of block *b* as received (byte 0 in [7:0])
+   * - 17\ *s* + 2 + 2\ *b*
+     - bytes 4 to 7 of block *b*
+
+The flag byte arrives after the data, but the read side needs it before
+block 0, so it is stored in the slot's first word. A slot holds 64 characters,
+so the buffer holds 30 x 64 = 1,920 characters, which is 1,920 / 125
+Mcharacters/s = 15.36 us of client data. The read side starts at half full (15
+superblocks, 7.68 us), which leaves 7.68 us of margin against both underflow
+and overflow.
+
+Port A takes 17 writes and 16 read-backs per superblock, 33 of the 58.9 core
+cycles that a superblock lasts. Writes have priority. The tightest SRAM path is
+the read-back on ``core_clk``. At the slow corner the library gives about
+6.7 ns from A_CLK to A_DOUT, which with 5% derate and 0.3 ns of uncertainty
+leaves 8.695 - 0.3 - 7.04 = 1.36 ns for the wire and setup. The capture
+register is therefore placed at the macro's pins. The B port has 8.56 ns for
+the same path at 15.996 ns.
+
+Write side
+----------
+
+``gfp_deframer`` delineates and descrambles the stream, ``buffer_write`` writes
+the slots and keeps the pointers, and ``event_tagger`` scans each finished
+superblock. Pointers count superblocks modulo 64, and each side also keeps its
+slot index (0 to 29) and base address (stepping by 17, wrapping at 510). A
+superblock is published, which advances the write count, only after the tagger
+has scanned it and pushed its slots. When 30 superblocks are published or
+pending and not yet read, the next superblock is dropped whole and counted.
+
+The tagger reads the superblock's 16 data words back through port A, decodes
+the blocks and parses frames with the rules in `PTP`_. For each event message
+it pushes a slot holding the /S/ address and the frame's write time.
+
+Read side
+---------
+
+.. list-table:: Read side, latency from the cycle that presents B_ADDR
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Unit
+     - Work
+   * - \-
+     - ``phase_accum``
+     - acc += freq each cycle, the carry marks a valid pair slot, acc[31:16]
+       after the add is the PI word, and a free-running 16-bit count of
+       ``tx_clk`` cycles is the residence timebase
+   * - 0
+     - ``buffer_read``
+     - read decision, B_ADDR presented
+   * - 1
+     - SRAM
+     - B_DOUT registered at the end of the cycle
+   * - 2-3
+     - ``ttt_decode``
+     - block decode, two characters a cycle, lane 0 even
+   * - 4-9
+     - ``ptp_update``
+     - six pair slots with valid flags, UDP checksum zeroing, correction
+       update with full carry
+   * - 10
+     - ``fcs_regen``
+     - FCS of modified frames
+   * - 11
+     - ``enc_8b10b``
+     - two symbols, running disparity chained through both, into the output
+       registers
+   * - 12
+     - pins
+     - symbols on ``client_data``
+
+The egress latency adds up as one cycle to present the address, one in the
+SRAM, two in ``ttt_decode``, six in ``ptp_update``, one in ``fcs_regen`` and one in
+the encoder, 12 cycles in all (191.95 ns at 15.996 ns), which is the
+limit. The pipeline advances in each cycle and an idle slot travels
+through it with its valid flag low, so the latency never changes. The
+accumulator runs ahead of the pipeline by its depth, so that the read decision
+can read each block's two words in consecutive cycles just in time for the
+block's first character. The flag word is read once per superblock in a free
+cycle before block 0. For a client at nominal rate and ``tx_clk`` at +200 ppm,
+one cycle in 5,000 is idle.
+
+Until the first frequency word arrives after a ``tx_clk`` reset, the
+accumulator uses FREQ_DEFAULT = floor(2^32 x 0.9999) = 4,294,537,799, the word
+for a +100 ppm client on a +200 ppm port.
+
+The read side starts after reset, flush or underflow once the fill reaches 15
+superblocks. It aligns pairs on the first comma and drops one character if
+that comma is odd. Until it starts, and after an underflow, valid slots carry
+idles. The encoder sends /I1/ when the running disparity is positive before
+the K28.5 and /I2/ when it is negative, whatever the far end chose.
+
+PTP
+===
+
+Both the tagger and ``ptp_update`` use the same recognition rules. After /S/,
+the preamble and the SFD come DA (6 bytes) and SA (6), then up to two VLAN
+tags (TPID 0x8100 or 0x88A8, 4 bytes each), then the EtherType:
+
+* 0x88F7: the PTP header starts at the next byte.
+* 0x0800: IPv4 with version 4, IHL 5 to 15, fragment offset 0, MF clear and
+  protocol 17, then UDP at 4 x IHL bytes from the IPv4 header with destination
+  port 319. The PTP header starts 8 bytes into the UDP header.
+
+The message is an event message when the low nibble of PTP byte 0 is 0 to 3.
+The correction field is PTP bytes 8 to 15, a signed 64-bit count of
+nanoseconds x 2^16.
+
+Slots
+-----
+
+A slot holds the 12-bit /S/ address {superblock count[5:0], block[2:0],
+character[2:0]} and a 16-bit write time. The slots of a client form an
+asynchronous FIFO of ``PTP_SLOTS`` entries with Gray pointers. Only 2, 4 and 8
+are legal, because a Gray count over any other range changes more than one bit
+when it wraps, and elaboration fails on any other value. When the slots are
+full the message is not tagged and passes uncorrected.
+
+At each frame's /S/, ``ptp_update`` looks at the head slot. A head slot whose
+address the read side has passed is retired and counted, and the next one is
+checked. A slot is passed when the frame's address minus the slot's, modulo
+4,096, is between 1 and 2,047. A slot whose address equals the frame's is
+popped with that frame and its write time is used. An event message with no
+matching slot passes uncorrected and is counted. Matching by address keeps
+one lost message from shifting the write times of all later ones.
+
+Residence
+---------
+
+The write time is the accumulator count, seen in ``core_clk`` through a Gray
+two-flop synchronizer, at the write of the buffer word that holds the /S/
+control octet, plus WRITE_LAG. The flags of a superblock arrive after its
+data, so the write side keeps the counts of a superblock's words until the
+tagger has scanned it. The read
+time is the count in the cycle in which the /S/ leaves ``ttt_decode``
+(cycle 3). The /S/ reaches the pins 9 cycles later (EGRESS_COUNTS), so
+
+   residence = read time - write time + 9 (counts, modulo 2^16),
+
+   correctionField += residence x 16 x 2^16 = residence << 20.
+
+For example, a message that waits in a half-full buffer has a residence of
+about 480 counts. A correction field of -0.5 ns (0xFFFF_FFFF_FFFF_8000) becomes
+0x0000_0000_1DFF_8000, with the carry running through all eight bytes. The
+six pair slots hold the whole field even when it starts in lane 1 and one idle
+slot falls inside it (1 + 2 + 2 + 2 + 1 bytes over five valid slots and one
+idle). For UDP over IPv4 the checksum is set to zero. ``fcs_regen`` sends the
+received FCS XOR CRC-32 of the received frame XOR CRC-32 of the sent frame, so
+a bad FCS stays bad, and frames that were not modified pass unchanged.
+
+The synchronized count is old when it is used. When the synchronizer's output
+is sampled directly at the write edge, its age is two core cycles
+(2 x 8.695 / 15.996 = 1.09 counts) plus 0 to 1 count, because the count steps
+only at ``tx_clk`` edges. The mean age is 1.59 counts, so WRITE_LAG is 2. The
+added residence then lies between 0.91 counts below and 0.09 counts above the
+time from the ``core_clk`` edge that writes the /S/ word to the ``tx_clk`` edge
+that puts the /S/ symbol on ``client_data``. A count is taken as 16 ns while
+``tx_clk`` runs 200 to 250 ppm fast, which adds at most 3.9 ns for a full
+buffer. Together these give the tolerance stated for the client outputs in
+the interface specification.
+
+Crossings
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - buffer write and read counts
+     - 6-bit Gray, two-flop synchronizer
+     - source period
+   * - event slot pointers, slot contents as held data
+     - Gray, two-flop synchronizer, contents qualified by the pointer
+     - source period, one destination period
+   * - accumulator count to the write side
+     - 16-bit Gray, two-flop synchronizer
+     - source period
+   * - frequency word to ``tx_clk``, ``tx_clk`` counters to ``core_clk``
+     - held register with four-phase request and acknowledge
+     - one destination period
+   * - APB to ``core_clk`` and back
+     - held register with four-phase request and acknowledge
+     - one destination period
+   * - reset release and flush, each domain
+     - reset synchronizer
+     - \-
+
+The held-register crossing follows the rate matcher of "USB 2.0 Interface IP
+Core Design and Development", section 3.2.5. The held register is loaded one
+source cycle before the request rises, so the data has a full source cycle
+more than the request. All crossings are constrained with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with
+a clock group.
+
+Resets
+======
+
+A domain that must react to another domain's reset receives that reset
+through a synchronizer on its own clock, as a flush. The read side flushes
+while the write side is in reset or its client is disabled. The write side
+flushes and holds while the read side is in reset, and both empty the event
+slots. The APB side answers accesses to ``core_clk`` registers with an error
+while ``core_clk`` is in reset. Writing restarts at the next superblock after
+both sides are out of reset, because delineation hunts again after a flush.
+What each reset does at the ports is given in the interface specification.
+
+Floorplan
+=========
+
+The first floorplan below is drawn from the estimates. After the first
+synthesis it is redrawn from the synthesized area, keeping the utilizations,
+where utilization is standard-cell area over the core area left after macros
+and their halos. The partition outline, the band height and the 6:1 ratio
+depend on each other and are solved together.
+
+Partition floorplan
+-------------------
+
+The SRAM is 685.49 x 219.77 um with its pins along one long edge on Metal2.
+Both SRAMs sit in the middle column, client 0's in R0 at the north with its
+pins facing down, client 1's mirrored (MX) at the south with its pins facing
+up, so both pin rows face a middle band. Logic columns of 290 um on the west
+and east join the band. Client 0's logic takes the west column and the upper
+band, client 1's the east column and the lower band. The write interfaces
+enter on the north edge of each column, and each client's outputs leave on
+the south edge below its column.
+
+.. list-table:: Partition outline (first floorplan)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Derivation
+   * - width 1,340 um
+     - 290 + 760 + 290, the middle column being 685.49 plus 37 um each side
+   * - height 790 um
+     - 2 x 219.77 for the SRAMs plus a 350 um middle band
+   * - macros with a 10 um halo
+     - 2 x 705.49 x 239.77 = 338,300 um²
+   * - core left for cells
+     - 1,340 x 790 - 338,300 = 720,300 um²
+   * - cell area at 52%
+     - 374,600 um², 23.4 um² for each of 16,000 cells
+
+A scan flop (sg13g2_sdfrbpq_1) is 63.5 um² and a typical gate with its share
+of buffers about 9 um², so the outline holds 16,000 cells while no more than
+about a quarter of them are flops.
+
+Top floorplan
+-------------
+
+The four partitions sit in a row along the south edge, client pair 0 to the
+west, with 30 um plain channels between them and a 20 um south margin for the
+``tx_clk`` trunk and the client wires. The top's own logic is a band along the
+north edge. The APB slave is at its west end, the ODU pins and shared pipeline
+at its centre, and each pair's word queues and frequency registers directly
+above that partition.
+
+.. list-table:: Top outline (first floorplan)
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Derivation
+   * - width 5,450 um
+     - 4 x 1,340 + 3 x 30
+   * - band cell area
+     - 3,800 flops x 63.5 um² + 8,200 other cells x 9 um² = 315,100 um²
+   * - band height 100 um
+     - 315,100 / 0.58 / 5,450 = 99.7 um
+   * - height 910 um
+     - 100 + 790 + 20
+   * - ratio
+     - 5,450 / 910 = 5.99
+
+The band is sized from its flop count rather than from an average cell,
+because 2,048 of the top's 3,800 flops are in the word queues.
+
+Clocks and skew
+===============
+
+``core_clk`` enters at the centre of the north edge and runs as a trunk along
+the band to each partition's north pin. ``tx_clk`` enters at the centre of the
+south edge and runs along the south margin to each partition's south pin.
+``apb_clk`` stays at the west end. The SRAM clock pins hang on the register
+tree.
+
+.. list-table:: Insertion and skew budget, ``core_clk`` and ``tx_clk``
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Item
+     - Budget
+     - Note
+   * - balanced tree inside the partition
+     - 1.5 ns
+     - estimate
+   * - top trunk to the partition pin
+     - 1.9 ns
+     - estimate, up to 2.1 mm from the root
+   * - balanced tree from the block pin
+     - 3.4 ns
+     - sum of the two
+   * - largest deliberate offset
+     - 1.2 ns
+     - limit
+   * - insertion from the block pin
+     - 4.6 ns
+     - 3.4 + 1.2, matching the neighbours' launch
+   * - unscheduled skew per domain
+     - 0.6 ns
+     - limit
+
+Insertion is counted flat through the partition. Deliberate offsets are added
+only where flat timing shows a path that needs one, and each goes into the
+clock schedule with the path it serves. None is planned now. The SRAM paths
+other than the port A read-back have several nanoseconds of slack, so the
+macro clocks stay on the balanced tree. The likeliest candidate is the
+broadcast from the packer to the word queues at the far ends of the band,
+where a later capture clock gives the long wire time. A later capture clock
+costs hold margin at the fast corner, and hold buffers must stay under 8% of
+standard-cell area at each level.
+
+Power grid
+==========
+
+Partitions route signals on Metal1 to Metal5 and use TopMetal1 for their grid
+and supply pins. Metal5 stripes cross the SRAMs' Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!, with VDDARRAY! tied to VDD). The top routes signals up to
+TopMetal1 in the band, channels and margin, and owns TopMetal2 for power,
+which it joins to the partitions' TopMetal1 straps.
+
+The static IR-drop limit of 3% per rail covers the path from the block's
+supply pins to any cell. A cell inside a partition sees the top's drop and
+the partition's drop in series, so the limit is shared out as 1% (12 mV at
+1.2 V) for the top's TopMetal2 grid and 2% (24 mV) inside a partition. The top
+gets the smaller share because its grid is thick, wide TopMetal2, while the
+partition's current reaches the cells through Metal5 and Metal1.
+
+Test
+====
+
+Scan chains never mix clock domains, so no lockup latches are needed. No chain
+is longer than 1,000 flops or ends on a synchronizer's first stage. Each
+partition has four chains, one on ``core_clk`` (its core domain stays under 950
+flops) and three on ``tx_clk``. The top adds seven ``core_clk`` chains for its
+3,800 flops and one ``apb_clk`` chain. Clock gates take ``scan_en`` or
+``test_mode`` on their test enable, and the SRAMs are disabled in ``shift``.
+
+The self-checking testbench at the top level is written from this
+specification and the interface specification. A reference model generates
+its inputs (Ethernet frames with PTP event messages, 1000BASE-X characters,
+GFP-T and GMP into OPU0 beats) and the expected outputs. Each run is to check
+the symbols, the disparity of idles, the egress latency of each corrected
+message and its residence against simulation time. The runs planned are
+these.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Checks
+   * - workload
+     - all eight clients, beats back to back, ``tx_clk`` at +200 ppm, clients at
+       +100 ppm with PTP traffic, buffer fill held in bounds, prints
+       ``FIGURE odu_gbps`` (at least 14.7) and ``FIGURE client_mbaud`` (the lowest
+       port rate over at least 20,000 ``tx_clk`` cycles, at least 1,250)
+   * - slow_clients
+     - clients at -100 ppm
+   * - core_reset, tx_reset, apb_reset
+     - each reset alone in mid-traffic, with an access in the first cycle after
+       it ends
+   * - jc_errors
+     - CRC-8 and CRC-5 errors, Cm changes
+   * - burst
+     - input rule at its limit (no loss) and beyond it (counted drop, recovery)
+   * - ptp_model
+     - cases ptp_positions (/S/ at every block position, both preamble lengths,
+       an idle slot at each place in the field) and ptp_tags (0, 1 and 2 VLAN
+       tags, IHL 5 and 6, a later IPv4 fragment that imitates an event message,
+       a bad FCS)
+   * - ptp_slots
+     - full slots with a lost message, correct updates afterwards
+
+Besides the testbench, a scan shift simulation through every chain and a
+short four-state simulation, in which no control output may be unknown after
+reset, are planned.

@@ -1,0 +1,1407 @@
+// Galium-GMP top-level testbench
+`timescale 1ns/1ps
+
+module galium_gmp_tb;
+
+    import galium_gmp_tb_pkg::*;
+
+    // Clocks and resets
+    logic core_clk = 1'b0;
+    logic tx_clk = 1'b0;
+    logic apb_clk = 1'b0;
+    logic core_rst_n = 1'b0;
+    logic tx_rst_n = 1'b0;
+    logic apb_rst_n = 1'b0;
+    real  core_period = 8.695;
+    real  tx_period = 15.9968;
+    real  apb_period = 20.0;
+    bit   clocks_on = 1'b0;
+
+    initial begin
+        wait (clocks_on);
+        forever begin
+            #(core_period / 2.0);
+            core_clk = ~core_clk;
+        end
+    end
+
+    initial begin
+        wait (clocks_on);
+        #(1.3);
+        forever begin
+            #(tx_period / 2.0);
+            tx_clk = ~tx_clk;
+        end
+    end
+
+    initial begin
+        wait (clocks_on);
+        #(2.9);
+        forever begin
+            #(apb_period / 2.0);
+            apb_clk = ~apb_clk;
+        end
+    end
+
+    // Design
+    logic [127:0] odu_data = '0;
+    logic [2:0]   odu_trib = '0;
+    logic         odu_valid = 1'b0;
+    logic         odu_sor = 1'b0;
+    logic         odu_sof = 1'b0;
+    wire  [159:0] client_data;
+    wire  [7:0]   client_valid;
+    wire  [127:0] client_pi;
+    logic [11:0]  apb_paddr = '0;
+    logic         apb_psel = 1'b0;
+    logic         apb_penable = 1'b0;
+    logic         apb_pwrite = 1'b0;
+    logic [31:0]  apb_pwdata = '0;
+    wire  [31:0]  apb_prdata;
+    wire          apb_pready;
+    wire          apb_pslverr;
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [23:0]  scan_in = '0;
+    wire  [23:0]  scan_out;
+
+    galium_gmp dut (
+        .core_clk(core_clk),
+        .core_rst_n(core_rst_n),
+        .tx_clk(tx_clk),
+        .tx_rst_n(tx_rst_n),
+        .apb_clk(apb_clk),
+        .apb_rst_n(apb_rst_n),
+        .odu_data(odu_data),
+        .odu_trib(odu_trib),
+        .odu_valid(odu_valid),
+        .odu_sor(odu_sor),
+        .odu_sof(odu_sof),
+        .client_data(client_data),
+        .client_valid(client_valid),
+        .client_pi(client_pi),
+        .apb_paddr(apb_paddr),
+        .apb_psel(apb_psel),
+        .apb_penable(apb_penable),
+        .apb_pwrite(apb_pwrite),
+        .apb_pwdata(apb_pwdata),
+        .apb_prdata(apb_prdata),
+        .apb_pready(apb_pready),
+        .apb_pslverr(apb_pslverr),
+        .scan_en(scan_en),
+        .test_mode(test_mode),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    // Error reporting
+    int errors = 0;
+    string test_name = "workload";
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= 30)
+            $display("[%0t] CHECK FAILED: %s", $time, message);
+    endfunction
+
+    // Residence window
+    //
+    // We time each superblock from the ODU beat that carries its last byte, and each /S/ from
+    // the tx_clk edge that puts it on the pins. The design counts from the flag-word write of
+    // the superblock and adds (63 - k) characters of 8 ns for an /S/ at place k in it, so we
+    // add the same term to our time. What is left between our time and the added correction
+    // is the ingress delay D plus the error of the write time. D is ten core cycles at least
+    // (eight stages to the word queue output, the partition's input register and the flag
+    // write, 87 ns). The last byte can then wait in the packer residue for the client's next
+    // data beat and behind up to three words in its queue, about fifteen more cycles with
+    // beats back to back (up to 220 ns in all). The write time is the synchronized count plus
+    // WRITE_LAG, which puts it between 0.09 counts early and 0.91 counts late, so the offset is
+    // D - 1.4 ns to D + 14.6 ns, or 86 to 235 ns, with a mean near 110 ns.
+    //
+    // Every corrected message must fall in [64, 320] ns, where the upper margin is for the
+    // idle cycles in the model's cases. The spread over a run must stay within 160 ns (the
+    // residue and queue wait plus one count) and the mean within [80, 140] ns. Once a run has
+    // 20 messages its lowest offset sits within a few ns of D - 1.4 ns, so we hold it under
+    // 110 ns, which allows two more pipeline stages but not a write time two counts late. Two
+    // back-to-back Sync messages are 670 ns apart, so a message paired with another message's
+    // slot is caught.
+    localparam real RESIDENCE_ERR_MIN = 64.0;
+    localparam real RESIDENCE_ERR_MAX = 320.0;
+    localparam real RESIDENCE_MEAN_MIN = 80.0;
+    localparam real RESIDENCE_MEAN_MAX = 140.0;
+    localparam real RESIDENCE_LOWEST_MAX = 110.0;
+    localparam real RESIDENCE_SPREAD_MAX = 160.0;
+    real residence_err_sum = 0.0;
+    real residence_err_min = 1.0e9;
+    real residence_err_max = -1.0e9;
+    int  corrected_total = 0;
+    bit [15:0] gap_positions = '0;
+
+    // Per-client state
+    client_state clients[8];
+    frame_record sent_frames[int];
+    realtime     superblock_time[int];
+    int          start_position[int];
+
+    // Disturbance windows, in ODU beat time, during which frames may be lost or damaged
+    realtime disturb_from[8][$];
+    realtime disturb_to[8][$];
+    realtime junk_until[8] = '{default: 0.0};
+    bit      allow_uncorrected[8] = '{default: 1'b0};
+    bit      no_start_from[8] = '{default: 1'b0};
+    realtime no_start_after = 0.0;
+    realtime no_start_before = 0.0;
+
+    // Beat schedule
+    int      pattern[$];
+    int      pattern_index = 0;
+    int      override_tribs[$];
+    bit      traffic_on = 1'b0;
+    longint  beats_sent = 0;
+    realtime first_beat_time = 0.0;
+    realtime last_beat_time = 0.0;
+    bit      model_mode = 1'b0;
+    bit      checking = 1'b0;
+
+    // Model cases
+    logic [143:0] model_beats [0:262143];
+    logic [7:0]   model_bytes [0:1048575];
+    logic [63:0]  model_index [0:65535];
+    logic [63:0]  model_params [0:7];
+    int           model_next[8] = '{default: 0};
+    int           model_line = 0;
+    int           model_idle = 0;
+
+    function automatic bit is_exposed(int client, int key);
+        realtime t;
+        if (!superblock_time.exists(key))
+            return 1'b1;
+        t = superblock_time[key];
+        foreach (disturb_from[client][i]) begin
+            if (t >= disturb_from[client][i] - 25000.0 && t <= disturb_to[client][i])
+                return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic bit disturbed(int client);
+        return $realtime < junk_until[client];
+    endfunction
+
+    // Before a client's first frame its buffer can start in the middle of one
+    function automatic bit junk_allowed(int client);
+        return disturbed(client) || !clients[client].out_started;
+    endfunction
+
+    // ODU beat generation
+    function automatic void next_frame_cm(client_state cs);
+        real want;
+        int  cm;
+        int  cnd;
+        logic [7:0] jc1;
+        logic [7:0] jc2;
+        logic [4:0] crc5;
+
+        cs.cm_cur = cs.cm_next;
+        want = cs.bits_per_cycle() * cs.frame_period;
+        cs.bits_acc += want;
+        cm = $rtoi(cs.bits_acc / 8.0);
+        if (cm > PAYLOAD_BYTES)
+            cm = PAYLOAD_BYTES;
+        jc1 = cm[13:6];
+        jc2 = {cm[5:0], cm > cs.cm_cur, cm < cs.cm_cur};
+        cs.jc[0] = jc1;
+        cs.jc[1] = jc2;
+        cs.jc[2] = crc8_jc({jc1, jc2});
+
+        // A Cm that fails its CRC is not used, so the mapping keeps the old value
+        if (cs.inject_crc8 > 0) begin
+            cs.jc[2] ^= 8'h21;
+            cs.inject_crc8--;
+            cs.crc8_sent++;
+            cm = cs.cm_cur;
+        end
+
+        // CnD is what is left of the client's bits after the frame
+        cnd = $rtoi(cs.bits_acc - 8.0 * cm);
+        if (cnd > 1023)
+            cnd = 1023;
+        crc5 = crc5_jc(cnd[9:0]);
+        cs.jc[3] = {cnd[9:5], 3'b000};
+        cs.jc[4] = {cnd[4:0], 3'b000};
+        cs.jc[5] = {crc5, 3'b000};
+        if (cs.inject_crc5 > 0) begin
+            cs.jc[5] ^= 8'h48;
+            cs.inject_crc5--;
+            cs.crc5_sent++;
+        end
+        cs.bits_acc -= 8.0 * cm;
+        cs.cm_next = cm;
+        cs.cm_history.push_back(cm);
+    endfunction
+
+    function automatic void make_beat(int trib, output logic [127:0] data, output bit sor, output bit sof);
+        client_state cs = clients[trib];
+        int j;
+        data = '0;
+        sor = 1'b0;
+        sof = 1'b0;
+        if (cs.beat == 0) begin
+            sor = 1'b1;
+            sof = (cs.row == 1);
+            if (cs.row == 1) begin
+                next_frame_cm(cs);
+                cs.j = 0;
+            end
+            case (cs.row)
+                1: data[15:0] = {cs.jc[0], cs.jc[3]};
+                2: data[15:0] = {cs.jc[1], cs.jc[4]};
+                3: data[15:0] = {cs.jc[2], cs.jc[5]};
+                default: data[15:0] = 16'h00A5;
+            endcase
+            data[127:16] = {7{16'hC3E1}};
+        end else begin
+            for (int lane = 0; lane < 16; lane++) begin
+                cs.j++;
+                j = cs.j;
+                if ((longint'(j) * cs.cm_cur) % PAYLOAD_BYTES < cs.cm_cur)
+                    data[8*lane +: 8] = cs.stream_byte();
+                else
+                    data[8*lane +: 8] = j[7:0] ^ 8'h6B;
+            end
+        end
+        cs.beat++;
+        if (cs.beat == 239) begin
+            cs.beat = 0;
+            cs.row = (cs.row == 4) ? 1 : cs.row + 1;
+        end
+    endfunction
+
+    // Bench-side demapper: decodes the beats as they go out and times each superblock
+    function automatic void monitor_char(int client, bit k, byte unsigned value, int position, realtime t);
+        client_state cs = clients[client];
+        int key;
+        if (k && value == K_S) begin
+            cs.mon_in_frame = 1'b1;
+            cs.mon_bytes.delete();
+            cs.mon_sfd = 1'b0;
+            cs.mon_start = t;
+            cs.mon_position = position;
+        end else if (cs.mon_in_frame) begin
+            if (k) begin
+                cs.mon_in_frame = 1'b0;
+                if (value == K_T) begin
+                    key = -1;
+                    if (model_mode) begin
+                        for (int i = model_next[client]; i < cs.model_keys.size(); i++) begin
+                            if (sent_frames[cs.model_keys[i]].same_bytes(cs.mon_bytes)) begin
+                                key = cs.model_keys[i];
+                                model_next[client] = i + 1;
+                                break;
+                            end
+                        end
+                        if (key < 0)
+                            fail($sformatf("client %0d: ODU stream frame of %0d bytes is not in frames.hex", client, cs.mon_bytes.size()));
+                    end else begin
+                        key = frame_key_of(client, cs.mon_bytes);
+                        if (key < 0 || !sent_frames.exists(key))
+                            fail($sformatf("client %0d: bench demapper found a frame it never sent", client));
+                        else if (!sent_frames[key].same_bytes(cs.mon_bytes))
+                            fail($sformatf("client %0d: bench demapper frame %0d differs from the generator's", client, key & 16'hFFFF));
+                    end
+                    if (key >= 0) begin
+                        superblock_time[key] = cs.mon_start;
+                        start_position[key] = cs.mon_position;
+                    end
+                end
+            end else if (!cs.mon_sfd) begin
+                if (value == 8'hD5)
+                    cs.mon_sfd = 1'b1;
+            end else begin
+                cs.mon_bytes.push_back(value);
+            end
+        end
+    endfunction
+
+    function automatic void monitor_superblock(int client, realtime t);
+        client_state cs = clients[client];
+        logic [15:0] crc;
+        bit k;
+        byte unsigned value;
+        crc = 16'h0000;
+        for (int i = 8; i <= 72; i++)
+            crc = crc16_byte(crc, cs.gfp_frame[i]);
+        if (crc != {cs.gfp_frame[73], cs.gfp_frame[74]})
+            fail($sformatf("client %0d: bench demapper superblock CRC error", client));
+        for (int b = 0; b < 8; b++) begin
+            bit           flag;
+            bit [8:0]     block[8];
+            byte unsigned octets[8];
+            flag = cs.gfp_frame[72][7 - b];
+            for (int i = 0; i < 8; i++)
+                octets[i] = cs.gfp_frame[8 + 8*b + i];
+            decode_block(flag, octets, block);
+            for (int i = 0; i < 8; i++) begin
+                k = block[i][8];
+                value = block[i][7:0];
+                monitor_char(client, k, value, 8 * b + i, t);
+            end
+        end
+    endfunction
+
+    function automatic void monitor_stream_byte(int client, byte unsigned value, realtime t);
+        client_state cs = clients[client];
+        logic [15:0] chec;
+        logic [31:0] header;
+        if (cs.gfp_state == 0) begin
+            cs.gfp_header = {cs.gfp_header[23:0], value};
+            header = cs.gfp_header ^ CORE_XOR;
+            chec = crc16_byte(crc16_byte(16'h0000, header[31:24]), header[23:16]);
+            if (header[31:16] == 16'd71 && header[15:0] == chec) begin
+                cs.gfp_state = 1;
+                cs.gfp_index = 4;
+            end
+        end else if (cs.gfp_index < 4) begin
+            cs.gfp_header = {cs.gfp_header[23:0], value};
+            cs.gfp_index++;
+            if (cs.gfp_index == 4) begin
+                header = cs.gfp_header ^ CORE_XOR;
+                chec = crc16_byte(crc16_byte(16'h0000, header[31:24]), header[23:16]);
+                if (header[31:16] == 16'd71 && header[15:0] == chec) begin
+                    if (cs.gfp_state == 1 && !cs.mon_synced) begin
+                        cs.mon_synced = 1'b1;
+                        disturb_from[client].push_back(0.0);
+                        disturb_to[client].push_back(t + 2000.0);
+                    end
+                    cs.gfp_state = 2;
+                end else begin
+                    cs.gfp_state = 0;
+                end
+            end
+        end else begin
+            cs.gfp_frame[cs.gfp_index] = cs.descramble(value);
+            cs.gfp_index++;
+            if (cs.gfp_index == 75) begin
+                if (cs.gfp_state == 2)
+                    monitor_superblock(client, t);
+                cs.gfp_index = 0;
+            end
+        end
+    endfunction
+
+    function automatic void monitor_beat(int trib, logic [127:0] data, bit sor, bit sof, realtime t);
+        client_state cs = clients[trib];
+        int j;
+        if (sor) begin
+            if (sof) begin
+                cs.mon_row = 1;
+                cs.mon_cm = cs.mon_cm_next;
+                cs.mon_j = 0;
+            end else begin
+                cs.mon_row++;
+            end
+            if (cs.mon_row <= 3) begin
+                cs.mon_jc[cs.mon_row - 1] = data[15:8];
+                cs.mon_jc[cs.mon_row + 2] = data[7:0];
+            end
+            if (cs.mon_row == 3 && crc8_jc({cs.mon_jc[0], cs.mon_jc[1]}) == cs.mon_jc[2])
+                cs.mon_cm_next = {cs.mon_jc[0], cs.mon_jc[1][7:2]};
+        end else begin
+            for (int lane = 0; lane < 16; lane++) begin
+                cs.mon_j++;
+                j = cs.mon_j;
+                if ((longint'(j) * cs.mon_cm) % PAYLOAD_BYTES < cs.mon_cm)
+                    monitor_stream_byte(trib, data[8*lane +: 8], t);
+            end
+        end
+    endfunction
+
+    // Beat driver
+    always @(negedge core_clk) begin
+        int trib;
+        logic [127:0] data;
+        bit sor;
+        bit sof;
+        bit found;
+        realtime t;
+        frame_record record;
+        odu_valid <= 1'b0;
+        odu_sor <= 1'b0;
+        odu_sof <= 1'b0;
+        t = $realtime + core_period / 2.0;
+        if (traffic_on && model_mode) begin
+            logic [143:0] line;
+            if (model_beats_left()) begin
+                line = model_beats[model_line];
+                if (model_idle < line[143:136]) begin
+                    model_idle++;
+                end else begin
+                    model_idle = 0;
+                    model_line++;
+                    trib = line[135:133];
+                    odu_valid <= 1'b1;
+                    odu_trib <= line[135:133];
+                    odu_sor <= line[132];
+                    odu_sof <= line[131];
+                    odu_data <= line[127:0];
+                    monitor_beat(trib, line[127:0], line[132], line[131], t);
+                    count_beat(t);
+                end
+            end
+        end else if (traffic_on) begin
+            found = 1'b0;
+            if (override_tribs.size() > 0) begin
+                trib = override_tribs.pop_front();
+                found = (trib >= 0);
+            end else if (pattern.size() > 0) begin
+                trib = pattern[pattern_index];
+                pattern_index = (pattern_index + 1) % pattern.size();
+                found = (trib >= 0);
+            end
+            if (found) begin
+                make_beat(trib, data, sor, sof);
+                while (clients[trib].new_frames.size() > 0) begin
+                    record = clients[trib].new_frames.pop_front();
+                    sent_frames[trib * 65536 + record.seq] = record;
+                end
+                odu_valid <= 1'b1;
+                odu_trib <= trib[2:0];
+                odu_sor <= sor;
+                odu_sof <= sof;
+                odu_data <= data;
+                monitor_beat(trib, data, sor, sof, t);
+                count_beat(t);
+            end
+        end
+    end
+
+    function automatic bit model_beats_left();
+        return model_line < 262144 && model_beats[model_line] !== {144{1'b1}} && !$isunknown(model_beats[model_line]);
+    endfunction
+
+    function automatic void count_beat(realtime t);
+        if (!core_rst_n)
+            return;
+        if (beats_sent == 0)
+            first_beat_time = t;
+        beats_sent++;
+        last_beat_time = t;
+    endfunction
+
+    // Pin checker
+    longint valid_cycles[8] = '{default: 0};
+    bit     counting_valid = 1'b0;
+    longint window_cycles = 0;
+
+    always @(negedge tx_clk) begin
+        realtime t;
+        t = $realtime - tx_period / 2.0;
+        if (counting_valid) begin
+            window_cycles++;
+            for (int c = 0; c < 8; c++)
+                valid_cycles[c] += client_valid[c];
+        end
+        if (!tx_rst_n) begin
+            for (int c = 0; c < 8; c++) begin
+                clients[c].rd_known = 1'b0;
+                clients[c].out_in_frame = 1'b0;
+            end
+            if (checking && client_valid != 8'h00)
+                fail($sformatf("client_valid %b while tx_rst_n is asserted", client_valid));
+        end else if (checking) begin
+            for (int c = 0; c < 8; c++) begin
+                if (client_valid[c]) begin
+                    check_symbol(c, client_data[20*c +: 10], 0, t);
+                    check_symbol(c, client_data[20*c + 10 +: 10], 1, t);
+                end else if (clients[c].out_in_frame) begin
+                    clients[c].out_gap = 1'b1;
+                end
+            end
+        end
+    end
+
+    function automatic void check_symbol(int client, logic [9:0] symbol, int lane, realtime t);
+        client_state cs = clients[client];
+        logic [11:0] entry;
+        bit          rd_before;
+        bit          known_before;
+        bit          k;
+        byte unsigned value;
+
+        entry = decode_table[symbol];
+        if (entry[11:10] == 2'b00) begin
+            fail($sformatf("client %0d: invalid code group %03h", client, symbol));
+            cs.rd_known = 1'b0;
+            return;
+        end
+        if (cs.rd_known && !entry[10 + cs.rd]) begin
+            fail($sformatf("client %0d: running disparity error, code group %03h with RD%s", client, symbol, cs.rd ? "+" : "-"));
+            cs.rd_known = 1'b0;
+        end
+        known_before = cs.rd_known;
+        rd_before = cs.rd;
+        if (cs.rd_known) begin
+            cs.rd ^= entry[9];
+        end else if (entry[11:10] != 2'b11) begin
+            cs.rd = entry[11] ^ entry[9];
+            cs.rd_known = 1'b1;
+        end
+        k = entry[8];
+        value = entry[7:0];
+        process_char(client, k, value, lane, t, known_before, rd_before);
+    endfunction
+
+    function automatic void process_char(int client, bit k, byte unsigned value, int lane, realtime t, bit rd_known, bit rd_before);
+        client_state cs = clients[client];
+
+        // Configuration register of a /C1/ or /C2/
+        if (cs.out_config_left > 0) begin
+            cs.out_config_left--;
+            if (k && !disturbed(client))
+                fail($sformatf("client %0d: K%02h inside a configuration ordered set", client, value));
+            return;
+        end
+
+        // Idle second character
+        if (cs.out_idle_next) begin
+            cs.out_idle_next = 1'b0;
+            if (!k && (value == 8'hC5 || value == 8'h50)) begin
+                if (cs.out_idle_rd_known && cs.out_idle_rd != (value == 8'hC5))
+                    fail($sformatf("client %0d: %s sent after a K28.5 at RD%s", client, value == 8'hC5 ? "/I1/" : "/I2/", cs.out_idle_rd ? "+" : "-"));
+                cs.idles_checked++;
+                return;
+            end
+            if (!k && (value == 8'hB5 || value == 8'h42)) begin
+                cs.out_config_left = 2;
+                return;
+            end
+            if (!disturbed(client))
+                fail($sformatf("client %0d: K28.5 followed by %s%02h", client, k ? "K" : "D", value));
+            return;
+        end
+
+        if (k && value == K_COMMA) begin
+            if (lane != 0 && !disturbed(client))
+                fail($sformatf("client %0d: comma on an odd character", client));
+            if (cs.out_in_frame && !junk_allowed(client))
+                fail($sformatf("client %0d: frame cut by an idle", client));
+            cs.out_in_frame = 1'b0;
+            cs.out_idle_next = 1'b1;
+            cs.out_idle_rd = rd_before;
+            cs.out_idle_rd_known = rd_known;
+            return;
+        end
+
+        if (k && value == K_S) begin
+            if (no_start_from[client] && t > no_start_after && t < no_start_before)
+                fail($sformatf("client %0d: frame started at %0t while its buffer should be flushed", client, t));
+            if (lane != 0 && !disturbed(client))
+                fail($sformatf("client %0d: /S/ on an odd character", client));
+            if (cs.out_in_frame && !junk_allowed(client))
+                fail($sformatf("client %0d: /S/ inside a frame", client));
+            cs.out_in_frame = 1'b1;
+            cs.out_started = 1'b1;
+            cs.out_bytes.delete();
+            cs.out_gap_before.delete();
+            cs.out_sfd = 1'b0;
+            cs.out_preamble = 0;
+            cs.out_gap = 1'b0;
+            cs.out_start = t;
+            cs.out_lane_of_sfd = 0;
+            return;
+        end
+
+        if (cs.out_in_frame) begin
+            if (k) begin
+                cs.out_in_frame = 1'b0;
+                if (value == K_T)
+                    finish_frame(client);
+                else if (!junk_allowed(client))
+                    fail($sformatf("client %0d: control character K%02h inside a frame", client, value));
+            end else if (!cs.out_sfd) begin
+                if (value == 8'hD5) begin
+                    cs.out_sfd = 1'b1;
+                    cs.out_lane_of_sfd = lane;
+                end else if (value == 8'h55) begin
+                    cs.out_preamble++;
+                end else if (!junk_allowed(client)) begin
+                    fail($sformatf("client %0d: preamble octet %02h", client, value));
+                end
+            end else begin
+                cs.out_bytes.push_back(value);
+                cs.out_gap_before.push_back(cs.out_gap);
+                cs.out_gap = 1'b0;
+            end
+            return;
+        end
+
+        // Between frames only /T/ /R/ tails and idles are expected
+        if (k && (value == K_R || value == K_T))
+            return;
+        if (!junk_allowed(client))
+            fail($sformatf("client %0d: %s%02h between frames", client, k ? "K" : "D", value));
+    endfunction
+
+    function automatic void finish_frame(int client);
+        client_state cs = clients[client];
+        frame_record expected;
+        int key;
+        int seq;
+        realtime measured;
+        longint  added;
+        longint  halves;
+        int      position;
+        real     offset;
+        bit      junk;
+        int      field_lane;
+
+        junk = junk_allowed(client);
+        key = -1;
+        if (model_mode) begin
+            for (int i = cs.out_model_next; i < cs.model_keys.size(); i++) begin
+                if (sent_frames[cs.model_keys[i]].same_except_ptp(cs.out_bytes)) begin
+                    key = cs.model_keys[i];
+                    for (int m = cs.out_model_next; m < i; m++) begin
+                        if (!is_exposed(client, cs.model_keys[m]))
+                            fail($sformatf("client %0d: expected frame %0d never came out", client, m));
+                    end
+                    cs.out_model_next = i + 1;
+                    break;
+                end
+            end
+        end else begin
+            key = frame_key_of(client, cs.out_bytes);
+        end
+        if (key < 0 || !sent_frames.exists(key)) begin
+            if (!junk)
+                fail($sformatf("client %0d: unknown frame of %0d bytes at the pins", client, cs.out_bytes.size()));
+            cs.frames_damaged++;
+            return;
+        end
+        expected = sent_frames[key];
+        seq = key & 16'hFFFF;
+
+        // Order and loss
+        if (!model_mode) begin
+            if (seq <= cs.out_last_seq) begin
+                if (!junk && !is_exposed(client, key))
+                    fail($sformatf("client %0d: frame %0d repeated or out of order", client, seq));
+                cs.frames_damaged++;
+                return;
+            end
+            for (int s = cs.out_last_seq + 1; s < seq; s++) begin
+                if (!is_exposed(client, client * 65536 + s))
+                    fail($sformatf("client %0d: frame %0d lost", client, s));
+                cs.frames_lost++;
+            end
+            cs.out_last_seq = seq;
+        end
+
+        // Contents
+        if (!expected.compare_with(cs.out_bytes, expected.short_preamble ? 5 : 6, cs.out_preamble, added, cs.last_mismatch)) begin
+            if (!junk && !is_exposed(client, key))
+                fail($sformatf("client %0d: frame %0d (%s, %0d VLAN tags): %s", client, seq, expected.kind, expected.tags, cs.last_mismatch));
+            cs.frames_damaged++;
+            return;
+        end
+        expected.received = 1'b1;
+        cs.frames_good++;
+        cs.last_good_time = cs.out_start;
+        if (!expected.is_event)
+            return;
+        if (added == 0) begin
+            cs.events_uncorrected++;
+            if ((!allow_uncorrected[client] || expected.after_burst) && !is_exposed(client, key))
+                fail($sformatf("client %0d: event message %0d was not corrected", client, seq));
+            return;
+        end
+        if (expected.after_burst)
+            cs.corrected_after_burst++;
+
+        // Residence against the time between the ODU beat and the pins
+        cs.events_corrected++;
+        corrected_total++;
+        halves = added >>> 19;
+        if ((added & 64'h7_FFFF) != 0)
+            fail($sformatf("client %0d: frame %0d: correction step %0h is not a whole half count", client, seq, added));
+        if (!superblock_time.exists(key)) begin
+            fail($sformatf("client %0d: frame %0d: no superblock time", client, seq));
+            return;
+        end
+        position = start_position[key];
+        measured = cs.out_start - superblock_time[key] + (63 - position) * 8.0;
+        offset = measured - halves * 8.0;
+        residence_err_sum += offset;
+        if (offset < residence_err_min)
+            residence_err_min = offset;
+        if (offset > residence_err_max)
+            residence_err_max = offset;
+        if (offset < RESIDENCE_ERR_MIN || offset > RESIDENCE_ERR_MAX)
+            fail($sformatf("client %0d: frame %0d: correction %0d ns against %0.1f ns measured (offset %0.1f ns)", client, seq, halves * 8, measured, offset));
+
+        // Coverage of start positions, field lanes and idle cycles in the field
+        cs.start_positions[position % 8] = 1'b1;
+        field_lane = (expected.correction_offset + cs.out_lane_of_sfd + 1) % 2;
+        cs.field_lanes[field_lane] = 1'b1;
+        for (int i = 1; i < 8; i++) begin
+            if (cs.out_gap_before[expected.correction_offset + i]) begin
+                cs.idle_in_field++;
+                gap_positions[8 * field_lane + i] = 1'b1;
+            end
+        end
+    endfunction
+
+    // APB master
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, input bit start_now = 1'b0);
+        int waits;
+        if (!start_now)
+            @(negedge apb_clk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_paddr = address;
+        apb_pwrite = write;
+        apb_pwdata = wdata;
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        waits = 0;
+        while (apb_pready !== 1'b1) begin
+            @(negedge apb_clk);
+            waits++;
+            if (waits > 400) begin
+                fail($sformatf("APB access to %03h hung", address));
+                break;
+            end
+        end
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        @(negedge apb_clk);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata);
+        bit slverr;
+        apb_access(1'b0, address, 32'h0, rdata, slverr);
+        if (slverr)
+            fail($sformatf("APB read of %03h gave PSLVERR", address));
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+        logic [31:0] rdata;
+        bit slverr;
+        apb_access(1'b1, address, wdata, rdata, slverr);
+        if (slverr)
+            fail($sformatf("APB write of %03h gave PSLVERR", address));
+    endtask
+
+    task automatic read_client(input int client, input int offset, output logic [31:0] value);
+        apb_read(12'h100 + 12'(32 * client) + 12'(offset), value);
+    endtask
+
+    task automatic expect_reg(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask);
+        logic [31:0] value;
+        apb_read(address, value);
+        if ((value & mask) !== (want & mask))
+            fail($sformatf("register %03h reads %08h, expected %08h", address, value, want & mask));
+    endtask
+
+    // Waiting
+    task automatic wait_ns(real ns);
+        #(ns);
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(negedge core_clk);
+    endtask
+
+    // Traffic set-up
+    task automatic set_pattern(string name);
+        pattern.delete();
+        pattern_index = 0;
+        if (name == "eight") begin
+            for (int i = 0; i < 8; i++)
+                pattern.push_back(i);
+        end else if (name == "four") begin
+            for (int r = 0; r < 2; r++)
+                for (int i = 0; i < 4; i++)
+                    pattern.push_back(i);
+        end else begin
+            pattern = '{0, 0, 1, 1, 2, 2, 3, 3};
+        end
+        for (int c = 0; c < 8; c++) begin
+            int n = 0;
+            foreach (pattern[i])
+                if (pattern[i] == c)
+                    n++;
+            clients[c].frame_period = (n == 0) ? 0 : FRAME_BEATS * pattern.size() / n;
+        end
+    endtask
+
+    function automatic void mark_disturbance(int client, realtime from_time, realtime to_time, realtime junk_to);
+        disturb_from[client].push_back(from_time);
+        disturb_to[client].push_back(to_time);
+        if (junk_to > junk_until[client])
+            junk_until[client] = junk_to;
+    endfunction
+
+    task automatic reset_all();
+        core_rst_n = 1'b0;
+        tx_rst_n = 1'b0;
+        apb_rst_n = 1'b0;
+        repeat (6) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        @(negedge tx_clk);
+        tx_rst_n = 1'b1;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (4) @(negedge tx_clk);
+        checking = 1'b1;
+    endtask
+
+    // Counters against the pins
+    task automatic check_ptp_counters(int client, bit exact);
+        logic [31:0] wr;
+        logic [31:0] rd;
+        read_client(client, 8'h14, wr);
+        read_client(client, 8'h18, rd);
+        $display("client %0d: tagged %0d, not tagged %0d, corrected %0d, uncorrected %0d; pins saw %0d corrected, %0d uncorrected",
+                 client, wr[15:0], wr[31:16], rd[15:0], rd[31:16], clients[client].events_corrected, clients[client].events_uncorrected);
+        if (exact && rd[15:0] != clients[client].events_corrected[15:0])
+            fail($sformatf("client %0d: PTP_RD corrected %0d, pins saw %0d", client, rd[15:0], clients[client].events_corrected));
+        if (exact && rd[31:16] != clients[client].events_uncorrected[15:0])
+            fail($sformatf("client %0d: PTP_RD uncorrected %0d, pins saw %0d", client, rd[31:16], clients[client].events_uncorrected));
+    endtask
+
+    task automatic check_no_errors(int client);
+        logic [31:0] value;
+        read_client(client, 8'h08, value);
+        if (value != 0)
+            fail($sformatf("client %0d: JC_ERR %08h", client, value));
+        read_client(client, 8'h0C, value);
+        if (value != 0)
+            fail($sformatf("client %0d: DROP %08h", client, value));
+        read_client(client, 8'h10, value);
+        if (value != 0)
+            fail($sformatf("client %0d: SB %08h", client, value));
+    endtask
+
+    function automatic void check_delivered(realtime cutoff);
+        int late;
+        late = 0;
+        foreach (sent_frames[key]) begin
+            int client = key >> 16;
+            if (!superblock_time.exists(key))
+                continue;
+            if (superblock_time[key] > cutoff)
+                continue;
+            if (!sent_frames[key].received && !is_exposed(client, key)) begin
+                late++;
+                if (late <= 5)
+                    fail($sformatf("client %0d: frame %0d sent at %0t never came out whole", client, key & 16'hFFFF, superblock_time[key]));
+            end
+        end
+    endfunction
+
+    function automatic void report_clients();
+        for (int c = 0; c < 8; c++) begin
+            client_state cs = clients[c];
+            if (cs.frames_good + cs.frames_lost + cs.frames_damaged == 0)
+                continue;
+            $display("client %0d: %0d frames good, %0d lost, %0d damaged, %0d events corrected, %0d uncorrected, %0d idles checked",
+                     c, cs.frames_good, cs.frames_lost, cs.frames_damaged, cs.events_corrected, cs.events_uncorrected, cs.idles_checked);
+        end
+        if (corrected_total > 0) begin
+            $display("residence offset %0.1f to %0.1f ns, mean %0.1f ns, over %0d corrected messages",
+                     residence_err_min, residence_err_max, residence_err_sum / corrected_total, corrected_total);
+            if (residence_err_max - residence_err_min > RESIDENCE_SPREAD_MAX)
+                fail($sformatf("residence offset spread %0.1f ns", residence_err_max - residence_err_min));
+            if (residence_err_sum / corrected_total < RESIDENCE_MEAN_MIN || residence_err_sum / corrected_total > RESIDENCE_MEAN_MAX)
+                fail($sformatf("residence offset mean %0.1f ns", residence_err_sum / corrected_total));
+            if (corrected_total >= 20 && residence_err_min > RESIDENCE_LOWEST_MAX)
+                fail($sformatf("lowest residence offset %0.1f ns", residence_err_min));
+        end
+    endfunction
+
+    function automatic void require_frames(int client, int minimum);
+        if (clients[client].frames_good < minimum)
+            fail($sformatf("client %0d: only %0d good frames", client, clients[client].frames_good));
+    endfunction
+
+    // Model case loading
+    function automatic bit load_model_case(string directory);
+        int handle;
+        int offset;
+        string names[4] = '{"odu.hex", "frames.hex", "index.hex", "params.hex"};
+        foreach (names[i]) begin
+            handle = $fopen({directory, "/", names[i]}, "r");
+            if (handle == 0) begin
+                fail($sformatf("model case file %s/%s is missing", directory, names[i]));
+                return 1'b0;
+            end
+            $fclose(handle);
+        end
+        for (int i = 0; i < 262144; i++)
+            model_beats[i] = {144{1'b1}};
+        for (int i = 0; i < 65536; i++)
+            model_index[i] = {64{1'b1}};
+        $readmemh({directory, "/odu.hex"}, model_beats);
+        $readmemh({directory, "/frames.hex"}, model_bytes);
+        $readmemh({directory, "/index.hex"}, model_index);
+        $readmemh({directory, "/params.hex"}, model_params);
+        sent_frames.delete();
+        superblock_time.delete();
+        start_position.delete();
+        offset = 0;
+        for (int i = 0; i < 65536 && model_index[i] !== {64{1'b1}}; i++) begin
+            frame_record record = new;
+            logic [63:0] entry = model_index[i];
+            int client = entry[63:61];
+            int length = entry[47:32];
+            for (int b = 0; b < length; b++)
+                record.data.push_back(model_bytes[offset + b]);
+            offset += length;
+            record.is_event = entry[60];
+            record.fcs_bad = entry[59];
+            record.is_udp = entry[58];
+            record.correction_offset = entry[31:16];
+            record.checksum_offset = entry[15:0];
+            record.short_preamble = 1'b0;
+            record.any_preamble = 1'b1;
+            sent_frames[client * 65536 + i] = record;
+            clients[client].model_keys.push_back(client * 65536 + i);
+        end
+        for (int c = 0; c < 8; c++)
+            $display("%s: client %0d at %0d ppb, %0d frames", directory, c, $signed(model_params[c][63:32]), clients[c].model_keys.size());
+        model_line = 0;
+        model_idle = 0;
+        return 1'b1;
+    endfunction
+
+    // Tests
+    logic [31:0] value;
+    logic [31:0] before_drop[8];
+    logic [31:0] before_rd_err[8];
+    bit          slverr;
+
+    task automatic start_traffic(realtime settle);
+        reset_all();
+        traffic_on = 1'b1;
+        wait_ns(settle);
+    endtask
+
+    // The fill term can pull the frequency word by 15 x LF_GAIN at most before the buffer
+    // leaves its bounds, so the rate part of the word must be that close to the client's rate.
+    task automatic check_frequency_words();
+        real ideal;
+        real deviation;
+        real reach;
+        logic [31:0] gain;
+        apb_read(12'h00C, gain);
+        reach = 15.0 * gain[15:0] / 4294967296.0 * 1.0e6;
+        for (int c = 0; c < 8; c++) begin
+            if (clients[c].frame_period == 0)
+                continue;
+            read_client(c, 8'h04, value);
+            ideal = 62.5e6 * (1.0 + clients[c].ppm * 1.0e-6) * tx_period * 1.0e-9 * 4294967296.0;
+            if (ideal > 4294967295.0)
+                ideal = 4294967295.0;
+            deviation = (value - ideal) / 4294967296.0 * 1.0e6;
+            $display("client %0d: FREQ %08h, %0.1f ppm from the client's rate", c, value, deviation);
+            if (deviation > reach || deviation < -reach)
+                fail($sformatf("client %0d: frequency word %0.1f ppm from the client's rate, beyond the %0.1f ppm that the fill term holds in bounds",
+                               c, deviation, reach));
+        end
+    endtask
+
+    task automatic test_workload(bit fast);
+        int window;
+        real mbaud;
+        real lowest;
+        for (int c = 0; c < 8; c++) begin
+            clients[c].ppm = fast ? 100.0 : -100.0;
+            clients[c].event_percent = 40;
+            clients[c].tag_max = 2;
+        end
+        set_pattern("eight");
+        start_traffic(fast ? 90000.0 : 85000.0);
+        for (int c = 0; c < 8; c++) begin
+            read_client(c, 8'h0C, before_drop[c]);
+            read_client(c, 8'h1C, before_rd_err[c]);
+        end
+        window = fast ? 20500 : 6000;
+        counting_valid = 1'b1;
+        repeat (window) @(negedge tx_clk);
+        counting_valid = 1'b0;
+        lowest = 1.0e9;
+        for (int c = 0; c < 8; c++) begin
+            mbaud = 20.0 * valid_cycles[c] / (window_cycles * tx_period) * 1000.0;
+            if (mbaud < lowest)
+                lowest = mbaud;
+        end
+        for (int c = 0; c < 8; c++) begin
+            read_client(c, 8'h0C, value);
+            if (value != before_drop[c])
+                fail($sformatf("client %0d: DROP moved from %08h to %08h", c, before_drop[c], value));
+            read_client(c, 8'h1C, value);
+            if (value[31:16] != before_rd_err[c][31:16])
+                fail($sformatf("client %0d: underflows moved from %0d to %0d", c, before_rd_err[c][31:16], value[31:16]));
+            check_no_errors(c);
+            require_frames(c, fast ? 200 : 50);
+        end
+        check_frequency_words();
+        traffic_on = 1'b0;
+        if (fast) begin
+            $display("FIGURE odu_gbps %0.3f", beats_sent * 128.0 / (last_beat_time - first_beat_time + core_period));
+            $display("FIGURE client_mbaud %0.3f", lowest);
+            if (beats_sent * 128.0 / (last_beat_time - first_beat_time + core_period) < 14.7)
+                fail("ODU input below 14.7 Gb/s");
+        end else begin
+            $display("lowest port rate %0.3f Mbaud", lowest);
+        end
+        if (fast && lowest < 1250.0)
+            fail($sformatf("lowest port rate %0.3f Mbaud", lowest));
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_core_reset();
+        realtime t_assert;
+        realtime t_release;
+        set_pattern("four");
+        start_traffic(58000.0);
+        apb_write(12'h004, 32'h0000_007F);
+        expect_reg(12'h004, 32'h7F, 32'hFF);
+        read_client(0, 8'h14, value);
+        if (value[15:0] == 0)
+            fail("no message tagged before the reset");
+
+        // Reset in mid-traffic
+        #(3.3);
+        t_assert = $realtime;
+        for (int c = 0; c < 4; c++)
+            mark_disturbance(c, t_assert, t_assert + 80000.0, t_assert + 100000.0);
+        no_start_from = '{1, 1, 1, 1, 1, 1, 1, 1};
+        no_start_after = t_assert + 500.0;
+        core_rst_n = 1'b0;
+        repeat (6) @(negedge apb_clk);
+        expect_reg(12'h000, 32'h4741_0001, 32'hFFFF_FFFF);
+        apb_access(1'b0, 12'h004, 32'h0, value, slverr);
+        if (!slverr)
+            fail("CTRL read during core reset completed without PSLVERR");
+        apb_access(1'b1, 12'h004, 32'h0000_0003, value, slverr);
+        if (!slverr)
+            fail("CTRL write during core reset completed without PSLVERR");
+        wait_ns(1500.0);
+
+        // Release, then an access in the first apb_clk cycle after it
+        @(negedge apb_clk);
+        core_rst_n = 1'b1;
+        t_release = $realtime;
+        no_start_before = t_release + 20000.0;
+        apb_access(1'b0, 12'h004, 32'h0, value, slverr, 1'b1);
+        if (!slverr && value[7:0] != 8'hFF)
+            fail($sformatf("first CTRL read after core reset gave %08h", value));
+        expect_reg(12'h004, 32'hFF, 32'hFF);
+        read_client(0, 8'h14, value);
+        if (value != 0)
+            fail($sformatf("PTP_WR not cleared by core reset: %08h", value));
+        expect_reg(12'h008, 32'd421395178, 32'hFFFF_FFFF);
+        expect_reg(12'h00C, 32'd32768, 32'hFFFF);
+
+        // Recovery
+        wait_ns(120000.0);
+        for (int c = 0; c < 4; c++) begin
+            require_frames(c, 60);
+            if (clients[c].last_good_start() < t_release + 60000.0)
+                fail($sformatf("client %0d: no good frame after the core reset", c));
+        end
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_tx_reset();
+        realtime t_assert;
+        set_pattern("four");
+        start_traffic(58000.0);
+        #(5.1);
+        t_assert = $realtime;
+        for (int c = 0; c < 4; c++)
+            mark_disturbance(c, t_assert, t_assert + 5000.0, t_assert + 40000.0);
+        tx_rst_n = 1'b0;
+        wait_ns(900.0);
+        @(negedge apb_clk);
+        tx_rst_n = 1'b1;
+        apb_access(1'b0, 12'h11C, 32'h0, value, slverr, 1'b1);
+        if (slverr)
+            fail("first RD_ERR read after tx reset gave PSLVERR");
+        wait_ns(45000.0);
+        for (int c = 0; c < 4; c++) begin
+            require_frames(c, 40);
+            if (clients[c].last_good_start() < t_assert + 20000.0)
+                fail($sformatf("client %0d: no good frame after the tx reset", c));
+            check_no_errors(c);
+        end
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_apb_reset();
+        set_pattern("four");
+        start_traffic(50000.0);
+        apb_write(12'h004, 32'h0000_007F);
+        apb_write(12'h00C, 32'd40000);
+
+        // Registers and their errors
+        expect_reg(12'h000, 32'h4741_0001, 32'hFFFF_FFFF);
+        expect_reg(12'h00C, 32'd40000, 32'hFFFF);
+        apb_access(1'b0, 12'h020, 32'h0, value, slverr);
+        if (!slverr)
+            fail("unmapped read without PSLVERR");
+        apb_access(1'b1, 12'h000, 32'h1234_5678, value, slverr);
+        if (!slverr)
+            fail("write to ID without PSLVERR");
+        expect_reg(12'h000, 32'h4741_0001, 32'hFFFF_FFFF);
+        apb_access(1'b1, 12'h104, 32'h1, value, slverr);
+        if (!slverr)
+            fail("write to FREQ without PSLVERR");
+        expect_reg(12'h010, 32'h0F, 32'hFF);
+        read_client(2, 8'h04, value);
+        if (value < 32'hF000_0000)
+            fail($sformatf("client 2 frequency word %08h", value));
+
+        // Reset with a transfer held up
+        @(negedge apb_clk);
+        apb_psel = 1'b1;
+        apb_paddr = 12'h000;
+        apb_pwrite = 1'b0;
+        #(4.0);
+        apb_rst_n = 1'b0;
+        @(negedge apb_clk);
+        apb_penable = 1'b1;
+        repeat (10) begin
+            @(negedge apb_clk);
+            if (apb_pready !== 1'b0)
+                fail("PREADY high while apb_rst_n is asserted");
+        end
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        repeat (3) @(negedge apb_clk);
+        apb_rst_n = 1'b1;
+        apb_access(1'b0, 12'h000, 32'h0, value, slverr, 1'b1);
+        if (slverr || value != 32'h4741_0001)
+            fail($sformatf("first ID read after apb reset gave %08h, PSLVERR %0d", value, slverr));
+        expect_reg(12'h004, 32'h7F, 32'hFF);
+        expect_reg(12'h00C, 32'd40000, 32'hFFFF);
+        wait_ns(20000.0);
+        for (int c = 0; c < 4; c++) begin
+            require_frames(c, 15);
+            check_no_errors(c);
+        end
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_jc_errors();
+        logic [31:0] cm_register;
+        set_pattern("four");
+        clients[2].ppm = -100.0;
+        start_traffic(36000.0);
+
+        // JC errors in the next two frames, and a Cm step as one client slows by 2% and back
+        clients[0].inject_crc8 = 2;
+        clients[1].inject_crc5 = 2;
+        clients[3].ppm = -20000.0;
+        wait_ns(34000.0);
+        read_client(3, 8'h00, cm_register);
+        if (clients[3].cm_history.size() < 3)
+            fail("too few frames");
+        else if (cm_register[13:0] != clients[3].cm_history[$] && cm_register[13:0] != clients[3].cm_history[$ - 1]
+                 && cm_register[13:0] != clients[3].cm_history[$ - 2])
+            fail($sformatf("client 3 CM register %0d, recent Cm %0d %0d", cm_register[13:0], clients[3].cm_history[$ - 1], clients[3].cm_history[$]));
+        clients[3].ppm = 0.0;
+        wait_ns(56000.0);
+        for (int c = 0; c < 4; c++) begin
+            read_client(c, 8'h08, value);
+            $display("client %0d: JC_ERR CRC-8 %0d CRC-5 %0d, sent %0d and %0d", c, value[15:0], value[31:16], clients[c].crc8_sent, clients[c].crc5_sent);
+            if (value[15:0] != clients[c].crc8_sent || value[31:16] != clients[c].crc5_sent)
+                fail($sformatf("client %0d: JC_ERR %08h", c, value));
+            require_frames(c, 50);
+        end
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_burst();
+        realtime t_burst;
+        set_pattern("pairs");
+        start_traffic(50000.0);
+        for (int c = 0; c < 4; c++)
+            check_no_errors(c);
+
+        // Beyond the rule: one tributary for 80 cycles running
+        t_burst = $realtime;
+        mark_disturbance(0, t_burst, t_burst + 12000.0, t_burst + 40000.0);
+        for (int i = 0; i < 80; i++)
+            override_tribs.push_back(0);
+        wait_ns(8000.0);
+        read_client(0, 8'h0C, value);
+        if (value[15:0] == 0)
+            fail("no words dropped after the burst");
+        for (int c = 1; c < 4; c++)
+            check_no_errors(c);
+        wait_ns(45000.0);
+        for (int c = 0; c < 4; c++) begin
+            require_frames(c, 40);
+            if (clients[c].last_good_start() < t_burst + 35000.0)
+                fail($sformatf("client %0d: no good frame after the burst", c));
+        end
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_ptp_slots();
+        logic [31:0] wr;
+        set_pattern("four");
+        for (int c = 0; c < 4; c++)
+            clients[c].event_percent = 30;
+        start_traffic(52000.0);
+        allow_uncorrected[0] = 1'b1;
+        clients[0].event_burst = 14;
+        wait_ns(30000.0);
+        for (int c = 0; c < 4; c++)
+            clients[c].event_percent = 0;
+        wait_ns(25000.0);
+        read_client(0, 8'h14, wr);
+        if (wr[31:16] == 0)
+            fail("slots never full");
+        if (clients[0].events_uncorrected == 0)
+            fail("no message passed uncorrected");
+        if (clients[0].corrected_after_burst == 0)
+            fail("no corrected message after the full slots");
+        for (int c = 0; c < 4; c++)
+            check_ptp_counters(c, 1'b1);
+        if (wr[31:16] != clients[0].events_uncorrected)
+            fail($sformatf("not tagged %0d, pins saw %0d uncorrected", wr[31:16], clients[0].events_uncorrected));
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_ptp_mix();
+        // Client 3 runs at 85% of the port, so that idle cycles land at every place in the
+        // field, yet never two within six cycles, which the correction window does not cover
+        set_pattern("four");
+        clients[0].ppm = -20000.0;
+        clients[1].ppm = 100.0;
+        clients[2].ppm = -50000.0;
+        clients[3].ppm = -150000.0;
+        for (int c = 0; c < 4; c++) begin
+            clients[c].event_percent = 60;
+            clients[c].tag_max = 2;
+            clients[c].short_percent = 50;
+            clients[c].bad_fcs_percent = 10;
+            clients[c].special_percent = 20;
+        end
+        start_traffic(300000.0);
+        for (int c = 0; c < 4; c++)
+            clients[c].event_percent = 0;
+        wait_ns(25000.0);
+        for (int c = 0; c < 4; c++) begin
+            client_state cs = clients[c];
+            $display("client %0d: start positions %b, field lanes %b, %0d fields with an idle cycle, %0d bad FCS, %0d fragments",
+                     c, cs.start_positions, cs.field_lanes, cs.idle_in_field, cs.bad_fcs_sent, cs.fragments_sent);
+            if (cs.start_positions != 8'h55)
+                fail($sformatf("client %0d: corrected messages did not start at every even block position", c));
+            if (cs.field_lanes != 2'b11)
+                fail($sformatf("client %0d: correction fields did not start in both lanes", c));
+            check_ptp_counters(c, 1'b1);
+            require_frames(c, 60);
+        end
+        $display("idle cycles before field bytes %b (lane 1 starts) %b (lane 0 starts)", gap_positions[15:8], gap_positions[7:0]);
+        if (gap_positions != 16'hAA54)
+            fail("idle cycles did not fall at every place inside a correction field");
+        check_delivered($realtime - 40000.0);
+    endtask
+
+    task automatic test_ptp_model();
+        string cases[2] = '{"tests/cases/ptp_positions", "tests/cases/ptp_tags"};
+        foreach (cases[n]) begin
+            for (int c = 0; c < 8; c++)
+                clients[c] = new(c);
+            model_next = '{0, 0, 0, 0, 0, 0, 0, 0};
+            residence_err_min = 1.0e9;
+            residence_err_max = -1.0e9;
+            residence_err_sum = 0.0;
+            corrected_total = 0;
+            if (!load_model_case(cases[n]))
+                return;
+            model_mode = 1'b1;
+            checking = 1'b0;
+            reset_all();
+            traffic_on = 1'b1;
+            while (model_beats_left())
+                wait_core(64);
+            wait_ns(40000.0);
+            traffic_on = 1'b0;
+            foreach (sent_frames[key]) begin
+                if (!sent_frames[key].received) begin
+                    fail($sformatf("%s: client %0d frame %0d never came out", cases[n], key >> 16, key & 16'hFFFF));
+                    break;
+                end
+            end
+            report_clients();
+        end
+    endtask
+
+    // Main sequence
+    realtime watchdog_ns;
+
+    initial begin
+        real period;
+        build_decode_table();
+        if (!codec_self_test())
+            fail("8B/10B tables");
+        void'($value$plusargs("test=%s", test_name));
+        if ($value$plusargs("period_ns=%f", period))
+            core_period = period;
+        for (int c = 0; c < 8; c++)
+            clients[c] = new(c);
+        if (test_name == "slow_clients" || test_name == "ptp_mix")
+            tx_period = 15.9968;
+        watchdog_ns = (test_name == "ptp_model") ? 800000.0 : 520000.0;
+        clients_seed();
+        client_state::core_period_ns = core_period;
+        clocks_on = 1'b1;
+
+        case (test_name)
+            "workload":     test_workload(1'b1);
+            "slow_clients": test_workload(1'b0);
+            "core_reset":   test_core_reset();
+            "tx_reset":     test_tx_reset();
+            "apb_reset":    test_apb_reset();
+            "jc_errors":    test_jc_errors();
+            "burst":        test_burst();
+            "ptp_slots":    test_ptp_slots();
+            "ptp_mix":      test_ptp_mix();
+            "ptp_model":    test_ptp_model();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (!model_mode)
+            report_clients();
+        $display("%0d ODU beats, %0.1f us simulated", beats_sent, $realtime / 1000.0);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL (%0d errors)", errors);
+        $finish;
+    end
+
+    function automatic void clients_seed();
+        for (int c = 0; c < 8; c++)
+            clients[c].random_state = 32'h1234_5678 + 32'h9E37_79B9 * (c + 1);
+    endfunction
+
+    initial begin
+        #1;
+        wait (clocks_on);
+        #(watchdog_ns);
+        $display("BENCH FAIL watchdog at %0t", $time);
+        $finish;
+    end
+
+endmodule
