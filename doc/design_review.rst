@@ -6,9 +6,17 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets, and a second
 review of the plan followed. Each finding below held for the plan and was
 fixed in the specification. A serious finding breaks the function or a limit,
-and a moderate one costs accuracy or margin in some cases. The testbench runs
-are those listed in the specification. No test or run in these tables has
-been run yet.
+and a moderate one costs accuracy or margin in some cases. The last table
+lists the changes that the first synthesis and the design itself made to the
+plan's architecture.
+
+The testbench runs are those listed in the specification. All ten pass on the
+RTL under the sign-off tool's bench check, and the workload run reports
+``FIGURE odu_gbps`` 14.719 and ``FIGURE client_mbaud`` 1,250.006. Every run
+checks the residence of each corrected message against simulation time and
+the disparity of idles at the pins. Runs r01 and r02 are the first synthesis
+and the first placement. Sign-off timing, crossing checks, clock trees and
+routing have not been run yet.
 
 Plan review
 ===========
@@ -22,7 +30,7 @@ Plan review
      - Severity
      - Fix
      - Covered by
-     - Status
+     - Where it stands
    * - R1
      - At 62.5 MHz the port carries 1,250.000 Mbaud and the frequency
        word stops at one. A client at +100 ppm (1,250.125 Mbaud) fills a
@@ -32,8 +40,9 @@ Plan review
      - ``tx_clk`` runs 200 to 250 ppm above 62.5 MHz, and timing is closed at
        15.996 ns. The workload runs clients at +100 ppm on a +200 ppm
        ``tx_clk``, and a second run holds them at -100 ppm.
-     - workload (``FIGURE client_mbaud``, fill in bounds), slow_clients
-     - not yet run
+     - workload (``FIGURE client_mbaud``, no drop or underflow),
+       slow_clients
+     - workload passes with 1,250.006 Mbaud, slow_clients passes
    * - R2
      - The read time was taken when B_ADDR was presented. A /S/ at position 6
        of a block left three cycles after one at position 0 of the same word,
@@ -44,9 +53,9 @@ Plan review
        egress latency is counted from there. The flag word is read before the
        block, so the latency from a block's read to its first character at
        the pins is constant.
-     - ptp_model case ptp_positions, residence and egress latency of each
-       corrected message
-     - not yet run
+     - ptp_model case ptp_positions and ptp_mix, residence of each
+       corrected message against simulation time
+     - both pass
    * - R3
      - Pairs aligned to blocks put the /S/, and so the correction field, in
        lane 1 on about half the links. The field then spanned five pairs and
@@ -55,8 +64,9 @@ Plan review
      - serious
      - ``ttt_decode`` pairs characters with the /S/ in lane 0, and the window
        has pair slots with valid flags, now six (S4).
-     - ptp_model case ptp_positions
-     - not yet run
+     - ptp_model case ptp_positions, ptp_mix (fields starting in both lanes,
+       an idle cycle at every place in a field)
+     - both pass
    * - R4
      - With only the oldest slot matched, a tagged message lost to an
        overflow left its slot at the head for good and every later message
@@ -65,16 +75,16 @@ Plan review
      - serious
      - A slot is popped only on an address match. A head slot that the read
        side has passed is retired and counted.
-     - ptp_slots
-     - not yet run
+     - ptp_slots (11 messages not tagged, later messages corrected)
+     - passes
    * - R5
      - A Sync behind an 802.1Q tag, or over IPv4 with IHL 6, matched neither
        rule and passed uncorrected and uncounted.
      - serious
      - Up to two VLAN tags (0x8100, 0x88A8) are skipped and IHL 5 to 15 is
        accepted.
-     - ptp_model case ptp_tags
-     - not yet run
+     - ptp_model case ptp_tags, ptp_mix
+     - both pass
    * - R6
      - Four back-to-back beats of one tributary made about 15 words while 4
        were written, and the eight-word queue overflowed with no ready signal
@@ -85,7 +95,7 @@ Plan review
        violation drops and counts words and flushes the client.
      - burst (at the limit with no loss, beyond it with a counted drop and
        recovery)
-     - not yet run
+     - passes
    * - R7
      - The accumulator count reaches the write side through two ``core_clk``
        flops, so each write time was 1 to 2 counts old and each residence
@@ -94,15 +104,16 @@ Plan review
      - The synchronizer's mean age (WRITE_LAG, 2 counts) is added to the write
        time, and the specification states the remaining error, within one
        count plus 250 ppm. The plan had subtracted it (S3).
-     - residence against simulation time for each corrected message
-     - not yet run
+     - residence against simulation time for each corrected message, all
+       runs
+     - all runs pass
    * - R8
      - Idles re-encoded as the far end chose them left the line at the wrong
        running disparity after a corrected message or after reset.
      - moderate
      - ``enc_8b10b`` chooses /I1/ or /I2/ by its own running disparity.
      - disparity at the pins in all runs, tx_reset
-     - not yet run
+     - all runs pass
    * - R9
      - An APB access in the first cycles after ``apb_rst_n`` was released was
        either completed while the slave was still in reset or hung the bus.
@@ -111,7 +122,7 @@ Plan review
        and a transfer starts on any cycle with ``apb_psel`` high.
      - apb_reset, core_reset and tx_reset, each with an access in the first
        cycle after the reset ends
-     - not yet run
+     - all three pass
    * - R10
      - With held data and request launched on one ``apb_clk`` edge, a data bit
        at 19.5 ns met a 20 ns bound but arrived after the core side captured
@@ -128,15 +139,16 @@ Plan review
      - moderate
      - ``PTP_SLOTS`` is 2, 4 or 8, checked at elaboration.
      - elaboration with ``PTP_SLOTS`` = 6, which must fail
-     - not yet run
+     - the check is in the RTL, no recorded run yet
    * - R12
      - An 85 um band at 58% left about 3 um² for each of the top's other
        cells once its 3,800 flops (2,048 in the word queues) were placed.
      - moderate
      - The band is sized from its flop count, about 100 um, and the strip is
-       solved again at about 5,450 x 910 um.
-     - first floorplan from the synthesized area, utilization check in CI
-     - not yet run
+       solved again at about 5,450 x 910 um. Run r01 then doubled the flop
+       count (C10).
+     - floorplan from the synthesized area, run r02
+     - placed in run r02 at 57.7% utilization, see C10
    * - R13
      - A later A_CLK pushed insertion to 5.8 ns against 4.6 ns, and neither
        SRAM offset served a failing path, since both had 6 to 8 ns of slack.
@@ -146,7 +158,7 @@ Plan review
        The port A read-back added since has 1.36 ns and is met by placing its
        capture register at the macro.
      - flat timing across the hierarchy, insertion check, clock schedule
-     - not yet run
+     - not yet run (run r02 used ideal clocks)
 
 Second review
 =============
@@ -160,7 +172,7 @@ Second review
      - Severity
      - Fix
      - Covered by
-     - Status
+     - Where it stands
    * - S1
      - GFP-T sends a superblock's eight flag bits after its 64 data bytes.
        The decoder waits about 16 words for block 0's flag, and the block's
@@ -171,10 +183,9 @@ Second review
      - The write side stores the flag byte in the slot's first word, ahead of
        the data, and publishes a superblock only when it is complete and
        scanned. The tagger reads the finished superblock back and uses the
-       write time kept for the word that holds the /S/.
-     - all runs in the GFP-T format, egress latency of each corrected
-       message
-     - not yet run
+       superblock's write time with the /S/'s place in it (C9).
+     - all runs in the GFP-T format, residence of each corrected message
+     - all runs pass
    * - S2
      - A later fragment of a UDP datagram has protocol 17 but no UDP header.
        When its payload bytes 2 and 3 are 0x013F and byte 8 has a low nibble
@@ -184,9 +195,9 @@ Second review
        seconds on a link full of 1,518-byte fragments.
      - serious
      - Both recognizers require a fragment offset of 0 and MF clear.
-     - ptp_model case ptp_tags (a later fragment that imitates an event
-       message passes unchanged)
-     - not yet run
+     - ptp_model case ptp_tags (fragments that imitate an event message pass
+       unchanged), ptp_mix (about 100 fragments a client)
+     - both pass
    * - S3
      - The count seen in ``core_clk`` is old, so the synchronizer's lag must be
        added to the write time, not subtracted. Subtracting it made each
@@ -196,8 +207,9 @@ Second review
      - The write time is the synchronized count plus WRITE_LAG. The testbench
        checks the residence against simulation time from the buffer write to
        the pins, not against the modelled count.
-     - residence against simulation time for each corrected message
-     - not yet run
+     - residence against simulation time for each corrected message, all
+       runs
+     - all runs pass
    * - S4
      - A transmitter that drops a preamble octet moves all bytes after the
        SFD by one lane, and the correction field spans five pairs from lane
@@ -208,51 +220,123 @@ Second review
      - serious
      - The window has six pair slots, which takes the twelfth latency cycle
        (EGRESS_COUNTS is 9), and all fields are located from the SFD.
-     - ptp_model case ptp_positions (both preamble lengths, an idle slot at
-       each place in the field)
-     - not yet run
+     - ptp_model case ptp_positions (both preamble lengths), ptp_mix (an idle
+       cycle at every place in a field)
+     - both pass
 
 Changes to the plan
 ===================
 
+The first five rows follow from the findings above. The rest changed the
+plan's architecture after the first synthesis or while the design was
+written.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 22 12
+   :widths: 5 31 8 28 17 11
 
-   * - Change
-     - Reason
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
      - Covered by
-     - Status
-   * - The stream is GFP-T with the flag byte after the data. Each slot stores
+     - Where it stands
+   * - C1
+     - as S1
+     - serious
+     - The stream is GFP-T with the flag byte after the data. Each slot stores
        the flag word first, the tagger reads the finished superblock back
        through port A, and only complete, scanned superblocks are published.
-     - S1
      - as S1
-     - not yet run
-   * - IPv4 fragments other than the first are not recognized.
-     - S2
+     - all runs pass
+   * - C2
      - as S2
-     - not yet run
-   * - The write time is the synchronized count plus the synchronizer's mean
-       age.
-     - S3 and R7
+     - serious
+     - IPv4 fragments other than the first are not recognized.
+     - as S2
+     - both pass
+   * - C3
+     - as S3 and R7
+     - moderate
+     - The write time is the synchronized count plus WRITE_LAG, 2 counts, the
+       synchronizer's mean age of 1.59 counts rounded. The mean error left is
+       -0.41 count (about -6.6 ns).
      - as S3
-     - not yet run
-   * - The correction window has six pair slots and the egress latency is 12
-       cycles.
-     - S4
+     - all runs pass
+   * - C4
      - as S4
-     - not yet run
-   * - The buffer holds 30 superblock slots of 17 words (510 of 512 words),
-       15.36 us of client characters, where the plan counted 512 words.
-     - A slot holds one superblock with its flag word, so the buffer is kept
-       in whole superblocks.
-     - workload (fill in bounds), burst
-     - not yet run
-   * - LF_SCALE is written for the clocks in use.
-     - The fill term corrects only ±14.3 ppm and ``tx_clk`` runs at least 200
-       ppm fast. With the reset value the frequency word saturates and the
-       buffer of a +100 ppm client drains in about 77 ms.
-     - workload and slow_clients with LF_SCALE written for their ``tx_clk``
-       and FREQ checked against the formula
-     - not yet run
+     - serious
+     - The correction window has six pair slots and the egress latency is 12
+       cycles.
+     - as S4
+     - both pass
+   * - C5
+     - The plan counted 512 words, which do not divide into superblocks of
+       17 words.
+     - moderate
+     - The buffer holds 30 superblock slots of 17 words (510 of 512 words),
+       15.36 us of client characters.
+     - workload (no drop or underflow), burst
+     - both pass
+   * - C6
+     - The plan's LF_SCALE reset value was for ``tx_clk`` at exactly 62.5 MHz,
+       while ``tx_clk`` runs at least 200 ppm fast and the fill term spanned
+       only ±14.3 ppm. Without a software write the word stayed too high and
+       the buffer drained. B also counted each frame's whole CnD, although
+       the leftover bits are carried by the next frame, which overstated the
+       rate by up to 61 ppm.
+     - serious
+     - B = 8 x Cm + CnD - CnD of the client's previous computation. LF_SCALE
+       resets to 421,395,178 (0x191D_FAEA), for ``tx_clk`` at 62.5 MHz + 200
+       ppm, and LF_GAIN to 32,768 (7.6 ppm per superblock), so ``tx_clk`` up
+       to 50 ppm above the assumed one settles about 6.6 superblocks from
+       half full without software.
+     - workload and slow_clients (FREQ within the fill term's reach of the
+       client's rate, no underflow), core_reset (reset values read back)
+     - all three pass
+   * - C7
+     - With four event slots a client the partition synthesized to 25,436
+       cells in run r01, against the 16,000 on which its outline was drawn.
+     - moderate
+     - ``PTP_SLOTS`` is 2, the legal value nearest 16,000, which gave 24,730
+       cells in run r01.
+     - run r01, ptp_model (every event message corrected with two slots),
+       ptp_slots (full slots)
+     - both pass, partition placed in run r02 at 52.4% utilization
+   * - C8
+     - A partition has 1,073 ``core_clk`` flops and 2,371 ``tx_clk`` flops
+       (run r01), so the plan's single ``core_clk`` chain would exceed 1,000
+       flops. The top has 6,962 ``core_clk`` flops, more than the plan's seven
+       chains hold.
+     - serious
+     - A partition has five chains, two on ``core_clk`` (about 540 flops each)
+       and three on ``tx_clk`` (about 790). The top adds eight ``core_clk``
+       chains (about 870) and one ``apb_clk`` chain (174), so ``scan_in`` and
+       ``scan_out`` have 29 bits.
+     - flop counts of run r01, scan shift simulation through every chain
+     - ports in the RTL, chains not yet stitched, simulation not yet run
+   * - C9
+     - The plan took the write time at the write of the word that holds the
+       /S/. The flags that show which word that is arrive after the data, so
+       the write side had to keep a 16-bit count for each of a superblock's
+       17 words until the tagger had scanned it, about 270 flops per client
+       and waiting superblock (estimate). Taking one time per superblock
+       without the /S/'s place would make a residence up to 504 ns short.
+     - serious
+     - One write time per superblock, when its flag word is written. The
+       residence is counted in half counts as 2 x (read time - write time +
+       9) + (63 - k) for an /S/ at character k, and the correction field gains
+       it shifted left by 19.
+     - residence against simulation time in all runs, ptp_model case
+       ptp_positions (/S/ at every block position), ptp_mix
+     - all runs pass
+   * - C10
+     - The plan sized the top at 3,800 flops and 12,000 cells and left out the
+       1,536 status counter bits, the per-client JC and loop-filter state and
+       the 128-bit data path. Run r01 found about 7,140 flops and 28,992 cells
+       without ABC buffers, which the planned 100 um band cannot hold at 58%.
+     - serious
+     - The band is about twice the planned height and is solved together with
+       the partition outline and the 6:1 ratio.
+     - runs r01 and r02
+     - top placed in run r02 at 57.7% utilization, 5.6:1

@@ -37,10 +37,12 @@ The three clocks are asynchronous to each other. ``tx_clk`` must run at least
 1000BASE-X client at +100 ppm. Timing is closed at 15.996 ns, so it must not
 run more than 250 ppm fast either.
 
-The loop filter needs the ratio of ``core_clk`` to ``tx_clk`` to within about
-10 ppm. Software writes LF_SCALE for the actual frequencies after each
-``core_clk`` reset (the formula is in the interface specification). Clocks
-derived from one reference meet this without measurement.
+The loop filter's reset values assume ``core_clk`` at 115 MHz and ``tx_clk`` at
+62.5 MHz + 200 ppm. The fill term absorbs an error of 7.6 ppm in that ratio
+per superblock of fill, so ``tx_clk`` anywhere from +200 to +250 ppm needs no
+software action and leaves the fill at most about 6.6 superblocks from the
+middle. For other clocks software writes LF_SCALE with the formula in the
+interface specification.
 
 Inside the block, ``core_clk`` and ``tx_clk`` reach their registers at most
 4.6 ns after the block pin, which matches the launch and capture clocks of the
@@ -74,8 +76,13 @@ the interface specification describes.
 
 The three resets are active low and asserted asynchronously. Each is
 synchronized inside the block, and each can be asserted alone, at any time
-and in any order. After a ``core_clk`` reset software must write LF_SCALE again,
-and CTRL and LF_GAIN if it uses values other than their reset values.
+and in any order. A ``core_clk`` reset returns CTRL, LF_SCALE and LF_GAIN to
+their reset values, so software writes them again only if it uses other
+values.
+
+The APB slave does not use ``apb_penable``. It starts a transfer on any cycle
+with ``apb_psel`` high, which any APB3 master satisfies, and its
+``apb_pready`` comes from a register.
 
 Pins
 ====
@@ -115,32 +122,38 @@ chip's own grid up to the block pins is not part of it.
 Scan
 ====
 
-The block has 24 scan chains, each on one clock and at most 1,000 flops long,
+The block has 29 scan chains, each on one clock and at most 1,000 flops long,
 with no lockup latches. Scan shift runs at 25 MHz on all three clock roots
 with ``scan_en`` and ``test_mode`` at 1, and ``test_mode`` also bypasses the
 reset synchronizers so that the reset pins act directly. In functional mode
 both must be held at 0. The SRAMs are disabled in scan test, and their BIST
-inputs are tied off.
+inputs are tied off. The flop counts are those of the first synthesis (run
+r01).
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 20 55
+   :widths: 22 14 40 24
 
    * - ``scan_in`` / ``scan_out`` bits
      - Clock
-     - Chain
-   * - 4\ *i*
+     - Chains
+     - Flops (run r01)
+   * - 5\ *i* and 5\ *i*\ +1
      - ``core_clk``
-     - partition *i* core side
-   * - 4\ *i*\ +1 to 4\ *i*\ +3
+     - partition *i* write sides
+     - 1,073
+   * - 5\ *i*\ +2 to 5\ *i*\ +4
      - ``tx_clk``
      - partition *i* read sides
-   * - 16 to 22
+     - 2,371
+   * - 20 to 27
      - ``core_clk``
      - top level
-   * - 23
+     - 6,962
+   * - 28
      - ``apb_clk``
      - APB slave
+     - 174
 
 Hand-off
 ========

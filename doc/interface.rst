@@ -93,12 +93,17 @@ Top-level ports
      - in
      - 12
      - apb
-     - byte address, [1:0] ignored
-   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - byte address, a multiple of 4
+   * - ``apb_psel``, ``apb_pwrite``
      - in
      - 1
      - apb
      - APB3
+   * - ``apb_penable``
+     - in
+     - 1
+     - apb
+     - not used
    * - ``apb_pwdata``
      - in
      - 32
@@ -121,18 +126,18 @@ Top-level ports
      - 0 in functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24
+     - 29
      - \-
-     - chains, [4\ *i*\ +3:4\ *i*] of partition *i*, [22:16] the top's
-       ``core_clk`` chains, [23] its ``apb_clk`` chain
+     - chains, [5\ *i*\ +4:5\ *i*] of partition *i*, [27:20] the top's
+       ``core_clk`` chains, [28] its ``apb_clk`` chain
 
 Partition ports
 ===============
 
 ``client_pair`` *i* serves clients 2\ *i* (low half of each pair field) and
 2\ *i*\ +1 (high half). All ports are registered inside the partition. The
-parameter ``PTP_SLOTS`` defaults to 4, and 2 or 8 are accepted. Any other value stops
-elaboration.
+parameter ``PTP_SLOTS`` is 2, and 4 or 8 are also accepted. Any other value
+stops elaboration.
 
 .. list-table:: ``client_pair``, north edge (``core_clk``)
    :header-rows: 1
@@ -200,8 +205,8 @@ elaboration.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
-     - [0] the ``core_clk`` chain, [3:1] the ``tx_clk`` chains
+     - 5
+     - [1:0] the ``core_clk`` chains, [4:2] the ``tx_clk`` chains
 
 .. list-table:: ``client_pair``, south edge (``tx_clk``)
    :header-rows: 1
@@ -293,34 +298,47 @@ A client's output carries one pair slot per ``tx_clk`` cycle. When
 running disparity chained from the first to the second and on to the next
 valid pair. When it is low, ``client_data`` carries no symbols and its value is
 not defined. ``client_pi`` is the upper half of the client's phase accumulator
-after the addition that made this pair slot.
+after the addition that made this pair slot, and it belongs to the same cycle
+as ``client_valid``.
 
-Idles are /I1/ (K28.5 D5.6) when the running disparity before the K28.5 is
-positive and /I2/ (K28.5 D16.2) when it is negative. Before the read side has
-started, and after an underflow, all valid pairs are idles.
+A pair of K28.5 and D5.6 or D16.2 is an idle. It is sent as /I1/ (K28.5 D5.6)
+when the running disparity before the K28.5 is positive and as /I2/ (K28.5
+D16.2) when it is negative. Every other pair, including /C1/ and /C2/, passes
+unchanged. Before the read side has started, and after an underflow, all
+valid pairs are idles.
 
 The latency from a buffer read to the pins is 12 ``tx_clk`` cycles and does
-not change. The correction field of a corrected message has gained its
-residence within one count (16 ns) plus 250 ppm of the residence, where the
-residence runs from the ``core_clk`` edge that writes the buffer word holding
-the frame's /S/ to the ``tx_clk`` edge that puts the /S/ symbol on
-``client_data``. The UDP checksum of a corrected message over IPv4 is zero, and
-its FCS is the received FCS with the same error syndrome, so a bad FCS stays
-bad. Frames that were not corrected pass unchanged.
+not change. An event message is a frame with the PTP header described in the
+specification, an event messageType (0 to 3) and room for the whole
+correction field before its FCS. The correction field of a corrected message
+has gained its residence, modulo 2^64, within one count (16 ns) plus 250 ppm
+of the residence. The residence runs from the ``core_clk`` edge that writes
+the flag word of the superblock holding the frame's /S/, less (63 - k) x 8 ns
+for an /S/ at character k = 8 x block + position of that superblock, to the
+``tx_clk`` edge that puts the /S/ symbol on ``client_data``. On average the
+correction is 0.41 count (about 6.6 ns) short of it. The UDP checksum of a
+corrected message over IPv4 is zero, and its FCS is the received FCS with the
+same error syndrome, so a message with a bad FCS is corrected and its FCS
+stays bad. Every other frame passes unchanged, including an event message
+that found no event slot, whose UDP checksum is kept.
 
 APB registers
 =============
 
 The slave is APB3 on ``apb_clk``. It starts a transfer on any cycle with
-``apb_psel`` high, and completes it in the access phase with ``apb_pready``.
-The number of wait states is not fixed. An access to a ``core_clk`` register
-crosses to ``core_clk`` and back, which takes about ten ``apb_clk`` cycles at
-the nominal clocks and never more than 32. ID is answered in the ``apb_clk``
-domain.
+``apb_psel`` high and does not look at ``apb_penable``. ``apb_pready`` comes
+from a register. It is low in the setup phase and rises in the access phase,
+for one cycle, at the earliest in the cycle after the setup phase.
+``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. ID, and any
+access while ``core_clk`` is seen in reset, complete without wait states. An
+access to a ``core_clk`` register crosses to ``core_clk`` and back, which
+takes about ten ``apb_clk`` cycles at the nominal clocks and never more than
+32, so the number of wait states is not fixed.
 
-``apb_pslverr`` is 1 for an unmapped address, for a write to a read-only
-register (the write is ignored), and for any access other than ID while
-``core_clk`` is in reset. Unused bits read 0 and ignore writes.
+``apb_pslverr`` is 1 for an unmapped address (including one that is not a
+multiple of 4), for a write to a read-only register (the write is ignored),
+and for any access other than ID while ``core_clk`` is in reset. Unused bits
+read 0 and ignore writes.
 
 .. list-table:: Common registers
    :header-rows: 1
@@ -341,11 +359,11 @@ register (the write is ignored), and for any access other than ID while
    * - 0x008
      - LF_SCALE
      - RW
-     - loop filter scale, reset 421,479,457 (0x191F_4421), see below
+     - loop filter scale, reset 421,395,178 (0x191D_FAEA), see below
    * - 0x00C
      - LF_GAIN
      - RW
-     - [15:0] fill gain, reset 4,096
+     - [15:0] fill gain, reset 32,768
    * - 0x010
      - STATUS
      - RO
@@ -377,7 +395,7 @@ counters are 16 bits and wrap.
    * - 0x0C
      - DROP
      - words dropped by the queue
-     - superblocks dropped, buffer full
+     - superblocks dropped, buffer or tagger full
    * - 0x10
      - SB
      - superblock CRC errors
@@ -395,19 +413,25 @@ counters are 16 bits and wrap.
      - slots retired
      - underflows
 
-FREQ reads 0 until the client's first frequency word. PTP_RD and RD_ERR are
-copies of counters in the ``tx_clk`` domain, which send their values in turn,
-one per crossing. A round of eight values takes about 1.5 us (estimate), and
-the copies are exact 5 us after the client's traffic stops.
+FREQ is not defined until the client's first frequency word after power-up,
+and a ``core_clk`` reset does not clear it. PTP_RD and RD_ERR are copies of
+counters in the ``tx_clk`` domain, which send their values in turn, one per
+crossing. A round of eight values takes about 1.5 us (estimate), and the
+copies are exact 5 us after the client's traffic stops.
 
 The loop filter computes a client's frequency word once per frame as
-floor((8 x Cm + CnD) x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated to 0
-and 2^32 - 1, where N is the number of ``core_clk`` cycles between the client's
-last two ``odu_sof`` beats and *fill* is its buffer fill in superblocks. The
-reset value of LF_SCALE is for ``core_clk`` at 115 MHz and ``tx_clk`` at 62.5
-MHz. Software must write round(2^32 x (64 / 1,200) x f_core /
-f_tx) for the clocks in use (421,395,178 for ``tx_clk`` at +200 ppm), because
-the fill term corrects only ±14.3 ppm.
+
+   floor(B x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated to 0 and 2^32 - 1,
+
+where B = 8 x Cm + CnD - CnD of the client's previous computation (0 for the
+first), N is the number of ``core_clk`` cycles between the client's last two
+``odu_sof`` beats and *fill* is its buffer fill in superblocks. LF_GAIN is
+unsigned and the fill error is signed. The reset value of LF_SCALE is
+round(2^32 x (64 / 1,200) x f_core / f_tx) for ``core_clk`` at 115 MHz and
+``tx_clk`` at 62.5 MHz + 200 ppm. With the reset value of LF_GAIN the fill term
+moves the word by 7.6 ppm per superblock, which holds any ``tx_clk`` from +200
+to +250 ppm without software. Software can write LF_SCALE with the same
+formula for other clocks.
 
 Resets
 ======
@@ -489,6 +513,10 @@ Requests that meet
      - The write goes first and the read-back waits for a cycle without one.
        They never address the same word, because the tagger reads a finished
        superblock and the writes go to the next slot.
+   * - Superblock completed while the tagger holds two
+     - The tagger holds the superblock it is scanning and one more. A third
+       is dropped whole and counted in DROP[31:16] with the superblocks
+       dropped for a full buffer.
    * - Port A write and port B read of one word
      - Cannot happen. Port B reads only published superblocks and port A
        writes only the unpublished one.

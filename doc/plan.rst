@@ -17,30 +17,42 @@ Ports and registers are specified in the interface specification.
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 12 14 30 16 12
+   :widths: 11 13 26 14 16 10
 
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Own cells, first estimate
+     - Own cells, synthesized (run r01)
      - Cell limit
    * - top
      - ``galium_gmp``
      - 1
      - 12,000
+     - 36,731
      - 24,000
    * - partition
      - ``client_pair``
      - ``u_pair0`` to ``u_pair3``, pair *i* serving clients 2\ *i* and 2\ *i*\ +1
      - 16,000
+     - 24,730
      - 32,000
 
-With four partitions the block has about 76,000 placed cells and eight SRAMs.
-The partition's size is set mostly by ``PTP_SLOTS``, the number of PTP event
-slots per client. It is planned at 4, and 2 and 8 are also legal. The first
-synthesis sets it to the legal value whose partition comes nearest 16,000
-cells. Fewer slots limit how many event messages can wait in one buffer, not
-the throughput.
+The synthesized counts include the single buffers that ABC leaves behind and
+the floorplan stage removes, about 2,000 in a partition and 7,739 in the top,
+whose own logic is 28,992 cells without them. The top's own logic is about
+twice the planned size, with about 7,140 flops against 3,800, because the
+estimate left out the 1,536 status counter bits, the per-client JC and
+loop-filter state and the 128-bit data path between the stages.
+
+The partition's size depends on ``PTP_SLOTS``, the number of PTP event slots
+per client, and 2, 4 and 8 are legal. The first synthesis gave 25,436 cells a
+partition with four slots and 24,730 with two, so ``PTP_SLOTS`` is 2, the legal
+value nearest the planned 16,000. About 6,000 cells of a partition are the
+read side of one client, half of their area in flops (the six-slot correction
+window, the block decoder and the delayed phase-interpolator word). Fewer
+slots limit how many event messages can wait in one buffer, not the
+throughput.
 
 Clocks and modes
 ================
@@ -123,7 +135,9 @@ Payload byte *j* of a frame (1 to 15,232, row by row, lane 0 first) is data when
 per-client context holds the value for the beat's first byte and advances it
 by 16 x Cm mod 15,232 per payload beat. With Cm = 14,407 the step is 2,032, and
 a payload beat carries 15.13 data bytes on average. The JC bytes of one frame
-give Cm and CnD for the next. CnD is used only by the loop filter.
+give Cm and CnD for the next. CnD is the leftover of client bits after the
+frame, 0 to 7 for a mapper that maps whole bytes, and only the loop filter
+uses it.
 
 Client stream format
 ====================
@@ -161,10 +175,12 @@ payload bits earlier.
 
 Delineation runs per client. In HUNT each byte position is tested for a PLI
 of 71 with a correct cHEC. In PRESYNC the next header, 75 bytes on, must also
-be correct, or the client goes back to HUNT. In SYNC one incorrect header sends
-it to HUNT and counts a delineation loss. The buffer takes only frames found
-in SYNC, starting with the first complete superblock. A superblock whose CRC-16
-fails is still written and counted.
+be correct. If it is not, the client goes back to HUNT and resumes the search
+one byte after the position that failed. In SYNC one incorrect header sends it
+to HUNT and counts a delineation loss. The buffer takes only frames found in
+SYNC, and the first superblock stored is the one carried by the frame whose
+header made the state SYNC. A superblock whose CRC-16 fails is still written
+and counted.
 
 A block with flag 0 holds eight data characters in order. A block with flag 1
 holds at least one control character. It starts with control octets
@@ -233,21 +249,36 @@ the rule can overflow the queue, with the result given in the interface
 specification.
 
 The loop filter visits each client once per frame, after that client's JC
-bytes are decoded. It divides the frame's stream bits (8 x Cm + CnD) by the
-frame period N in core cycles (11,311 nominal), scales the result by LF_SCALE
-and adds LF_GAIN times the fill error in superblocks. The exact formula is
-given with the registers in the interface specification. The word is the
-client's pair rate as a fraction of ``tx_clk``. A stream bit is worth 64/1,200
-of a pair, and a core cycle 115/62.5 of a ``tx_clk`` cycle, so
+bytes are decoded. It divides the frame's stream bits B by the frame period N
+in core cycles (11,311 nominal), scales the result by LF_SCALE and adds LF_GAIN
+times the fill error in superblocks. The exact formula is given with the
+registers in the interface specification. We take
 
-   LF_SCALE = 2^32 x (64 / 1,200) x (f_core / f_tx),
+   B = 8 x Cm + CnD - CnD of the same client's previous computation,
 
-which is 421,479,457 (0x191F4421) for 115 MHz and 62.5 MHz, the reset value.
-The fill term spans only 15 x 4,096 / 2^32 = ±14.3 ppm (0.95 ppm per
-superblock), while ``tx_clk`` runs at least 200 ppm fast, so LF_SCALE must be
-written for the clocks in use. With the reset value and a fast ``tx_clk`` the
-word saturates near one and the buffer drains. A residual ratio error of
-10 ppm leaves the fill about 10 superblocks from the middle.
+because the leftover bits of one frame are carried by the next. Counting the
+whole CnD in every frame would overstate the rate by up to 7 bits in about
+115,000, or 61 ppm.
+
+The word is the client's pair rate as a fraction of ``tx_clk``. A stream bit is
+worth 64/1,200 of a pair, and a ``tx_clk`` cycle lasts f_core / f_tx core
+cycles, so
+
+   LF_SCALE = 2^32 x (64 / 1,200) x (f_core / f_tx).
+
+The reset value is for ``core_clk`` at 115 MHz and ``tx_clk`` at the lowest
+frequency allowed, 62.5 MHz + 200 ppm:
+
+   round(2^32 x (64 / 1,200) x 115 / (62.5 x 1.0002)) = 421,395,178 (0x191D_FAEA).
+
+LF_GAIN resets to 32,768, which is 32,768 / 2^32 = 7.6 ppm of the word per
+superblock of fill error, so the fill term spans ±114 ppm over ±15
+superblocks. When ``tx_clk`` runs faster than assumed, the rate term is too
+large and the fill settles below the middle until the fill term makes up the
+difference. At the fastest ``tx_clk`` allowed, 50 ppm above the assumed one,
+the fill settles about 6.6 superblocks below half full, so the reset values
+serve the whole ``tx_clk`` range without software. Software can still write
+LF_SCALE for other clocks.
 
 Partition
 =========
@@ -303,7 +334,13 @@ pending and not yet read, the next superblock is dropped whole and counted.
 
 The tagger reads the superblock's 16 data words back through port A, decodes
 the blocks and parses frames with the rules in `PTP`_. For each event message
-it pushes a slot holding the /S/ address and the frame's write time.
+it pushes a slot holding the /S/ address and the write time of the /S/'s
+superblock. Writes always win port A, and the read-back uses the cycles
+without a write. The tagger holds at most two completed superblocks, the one
+it is scanning and one waiting. If a third completes first, it is dropped
+whole and counted with the superblocks dropped for a full buffer. This needs
+a client running at more than half a word per cycle for several superblocks,
+while a client at the ODU0 rate brings 0.32 words per cycle on average.
 
 Read side
 ---------
@@ -353,7 +390,8 @@ accumulator runs ahead of the pipeline by its depth, so that the read decision
 can read each block's two words in consecutive cycles just in time for the
 block's first character. The flag word is read once per superblock in a free
 cycle before block 0. For a client at nominal rate and ``tx_clk`` at +200 ppm,
-one cycle in 5,000 is idle.
+one cycle in 5,000 is idle. The PI word travels down the pipeline with its
+pair slot, so ``client_pi`` belongs to the same cycle as ``client_valid``.
 
 Until the first frequency word arrives after a ``tx_clk`` reset, the
 accumulator uses FREQ_DEFAULT = floor(2^32 x 0.9999) = 4,294,537,799, the word
@@ -362,8 +400,10 @@ for a +100 ppm client on a +200 ppm port.
 The read side starts after reset, flush or underflow once the fill reaches 15
 superblocks. It aligns pairs on the first comma and drops one character if
 that comma is odd. Until it starts, and after an underflow, valid slots carry
-idles. The encoder sends /I1/ when the running disparity is positive before
-the K28.5 and /I2/ when it is negative, whatever the far end chose.
+idles. A pair of K28.5 and D5.6 or D16.2 is an idle, and the encoder sends it
+again as /I1/ when the running disparity is positive before the K28.5 and as
+/I2/ when it is negative, whatever the far end chose. Every other pair,
+including /C1/ and /C2/, passes unchanged.
 
 PTP
 ===
@@ -377,58 +417,71 @@ tags (TPID 0x8100 or 0x88A8, 4 bytes each), then the EtherType:
   protocol 17, then UDP at 4 x IHL bytes from the IPv4 header with destination
   port 319. The PTP header starts 8 bytes into the UDP header.
 
-The message is an event message when the low nibble of PTP byte 0 is 0 to 3.
-The correction field is PTP bytes 8 to 15, a signed 64-bit count of
-nanoseconds x 2^16.
+The message is an event message when the low nibble of PTP byte 0 is 0 to 3
+and the frame is long enough to hold the whole correction field before its
+FCS. The correction field is PTP bytes 8 to 15, a signed 64-bit count of
+nanoseconds x 2^16, and it wraps at 64 bits.
 
 Slots
 -----
 
 A slot holds the 12-bit /S/ address {superblock count[5:0], block[2:0],
 character[2:0]} and a 16-bit write time. The slots of a client form an
-asynchronous FIFO of ``PTP_SLOTS`` entries with Gray pointers. Only 2, 4 and 8
-are legal, because a Gray count over any other range changes more than one bit
-when it wraps, and elaboration fails on any other value. When the slots are
-full the message is not tagged and passes uncorrected.
+asynchronous FIFO of ``PTP_SLOTS`` (2) entries with Gray pointers. Only 2, 4
+and 8 are legal, because a Gray count over any other range changes more than
+one bit when it wraps, and elaboration fails on any other value. When the
+slots are full the message is not tagged and passes unchanged.
 
-At each frame's /S/, ``ptp_update`` looks at the head slot. A head slot whose
-address the read side has passed is retired and counted, and the next one is
-checked. A slot is passed when the frame's address minus the slot's, modulo
-4,096, is between 1 and 2,047. A slot whose address equals the frame's is
-popped with that frame and its write time is used. An event message with no
-matching slot passes uncorrected and is counted. Matching by address keeps
-one lost message from shifting the write times of all later ones.
+At each frame's /S/, ``ptp_update`` looks at the head slot. A head slot that
+the read side has passed is retired and counted, and the next one is checked.
+A slot is passed when the frame's superblock count minus the slot's, modulo
+64, is 1 to 31. Two /S/ never share a superblock, because the shortest frame
+with its preamble and gap is longer than 64 characters. A slot whose address
+equals the frame's is popped with that frame and its write time is used. An
+event message with no matching slot passes completely unchanged, UDP checksum
+included, and is counted. Matching by address keeps one lost message from
+shifting the write times of all later ones.
 
 Residence
 ---------
 
-The write time is the accumulator count, seen in ``core_clk`` through a Gray
-two-flop synchronizer, at the write of the buffer word that holds the /S/
-control octet, plus WRITE_LAG. The flags of a superblock arrive after its
-data, so the write side keeps the counts of a superblock's words until the
-tagger has scanned it. The read
-time is the count in the cycle in which the /S/ leaves ``ttt_decode``
-(cycle 3). The /S/ reaches the pins 9 cycles later (EGRESS_COUNTS), so
+The write time is taken once per superblock. It is the accumulator count,
+seen in ``core_clk`` through a Gray two-flop synchronizer, in the cycle that
+writes the superblock's flag word, plus WRITE_LAG. The read time is the count
+in the cycle in which the /S/ leaves ``ttt_decode`` (cycle 3), and the /S/
+reaches the pins 9 cycles later (EGRESS_COUNTS).
 
-   residence = read time - write time + 9 (counts, modulo 2^16),
+The flag word is written when the superblock is complete, but the /S/ came in
+earlier. When the /S/ is character k = 8 x block + position of its
+superblock, the superblock completes 63 - k characters after it, and at 125
+Mcharacters/s a character takes 8 ns, half a count. We therefore count the
+residence in half counts, and ``ptp_update`` takes k from the slot address:
 
-   correctionField += residence x 16 x 2^16 = residence << 20.
+   residence_half = 2 x (read time - write time + 9) + (63 - k), modulo 2^17,
 
-For example, a message that waits in a half-full buffer has a residence of
-about 480 counts. A correction field of -0.5 ns (0xFFFF_FFFF_FFFF_8000) becomes
-0x0000_0000_1DFF_8000, with the carry running through all eight bytes. The
-six pair slots hold the whole field even when it starts in lane 1 and one idle
-slot falls inside it (1 + 2 + 2 + 2 + 1 bytes over five valid slots and one
-idle). For UDP over IPv4 the checksum is set to zero. ``fcs_regen`` sends the
-received FCS XOR CRC-32 of the received frame XOR CRC-32 of the sent frame, so
-a bad FCS stays bad, and frames that were not modified pass unchanged.
+   correctionField += residence_half x 8 x 2^16 = residence_half << 19.
 
-The synchronized count is old when it is used. When the synchronizer's output
-is sampled directly at the write edge, its age is two core cycles
-(2 x 8.695 / 15.996 = 1.09 counts) plus 0 to 1 count, because the count steps
-only at ``tx_clk`` edges. The mean age is 1.59 counts, so WRITE_LAG is 2. The
-added residence then lies between 0.91 counts below and 0.09 counts above the
-time from the ``core_clk`` edge that writes the /S/ word to the ``tx_clk`` edge
+For example, take an /S/ at position 4 of block 2 (k = 20) in a superblock
+with a write time of 4,189, read at a count of 4,660. The residence is
+2 x (4,660 - 4,189 + 9) + 43 = 1,003 half counts, or 8,024 ns, and 1,003 << 19
+= 0x1F58_0000 is added. A correction field of -0.5 ns
+(0xFFFF_FFFF_FFFF_8000) becomes 0x0000_0000_1F57_8000, with the carry running
+through all eight bytes. The six pair slots hold the whole field even when it
+starts in lane 1 and one idle slot falls inside it (1 + 2 + 2 + 2 + 1 bytes
+over five valid slots and one idle).
+
+For UDP over IPv4 the checksum of a corrected message is set to zero.
+``fcs_regen`` sends the received FCS XOR CRC-32 of the received frame XOR
+CRC-32 of the sent frame. A message with a bad FCS is therefore corrected and
+keeps its error syndrome, and frames that were not modified pass unchanged.
+
+The synchronized count is old when it is used. The first synchronizer flop
+captures the count on average half a count after it changed, and the count is
+used two ``core_clk`` edges later, so its mean age is
+0.5 + 2 x 8.695 / 15.996 = 1.59 counts. WRITE_LAG rounds this to 2, which
+leaves a mean error of -0.41 count (about -6.6 ns). The added residence lies
+between 0.91 counts below and 0.09 counts above the time from the ``core_clk``
+edge that writes the flag word, less (63 - k) x 8 ns, to the ``tx_clk`` edge
 that puts the /S/ symbol on ``client_data``. A count is taken as 16 ns while
 ``tx_clk`` runs 200 to 250 ppm fast, which adds at most 3.9 ns for a full
 buffer. Together these give the tolerance stated for the client outputs in
@@ -552,7 +605,11 @@ above that partition.
      - 5,450 / 910 = 5.99
 
 The band is sized from its flop count rather than from an average cell,
-because 2,048 of the top's 3,800 flops are in the word queues.
+because 2,048 of the top's 3,800 flops are in the word queues. The first
+synthesis (run r01) found about 7,140 flops in the top's own logic, about
+twice the estimate, so the band must be about twice the height in this table,
+and the outline is solved again together with the partition outline and the
+6:1 ratio.
 
 Clocks and skew
 ===============
@@ -619,47 +676,94 @@ Test
 ====
 
 Scan chains never mix clock domains, so no lockup latches are needed. No chain
-is longer than 1,000 flops or ends on a synchronizer's first stage. Each
-partition has four chains, one on ``core_clk`` (its core domain stays under 950
-flops) and three on ``tx_clk``. The top adds seven ``core_clk`` chains for its
-3,800 flops and one ``apb_clk`` chain. Clock gates take ``scan_en`` or
+is longer than 1,000 flops or ends on a synchronizer's first stage. The chain
+counts follow the flop counts of the first synthesis (run r01).
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 16 12 20 30
+
+   * - Level
+     - Clock
+     - Chains
+     - Flops (run r01)
+     - ``scan_in`` / ``scan_out`` bits
+   * - partition *i*
+     - ``core_clk``
+     - 2
+     - 1,073
+     - [5\ *i*\ +1:5\ *i*]
+   * - partition *i*
+     - ``tx_clk``
+     - 3
+     - 2,371
+     - [5\ *i*\ +4:5\ *i*\ +2]
+   * - top
+     - ``core_clk``
+     - 8
+     - 6,962
+     - [27:20]
+   * - top
+     - ``apb_clk``
+     - 1
+     - 174
+     - [28]
+
+A partition's ports are ``scan_in[4:0]`` and ``scan_out[4:0]``, with [1:0] on
+``core_clk`` and [4:2] on ``tx_clk``. Clock gates take ``scan_en`` or
 ``test_mode`` on their test enable, and the SRAMs are disabled in ``shift``.
 
 The self-checking testbench at the top level is written from this
 specification and the interface specification. A reference model generates
-its inputs (Ethernet frames with PTP event messages, 1000BASE-X characters,
-GFP-T and GMP into OPU0 beats) and the expected outputs. Each run is to check
-the symbols, the disparity of idles, the egress latency of each corrected
-message and its residence against simulation time. The runs planned are
-these.
+the directed cases (Ethernet frames with PTP event messages, 1000BASE-X
+characters, GFP-T and GMP into OPU0 beats) and the expected outputs, and the
+other runs generate their traffic in the testbench. Every run checks the
+symbols at the pins, the running disparity of idles, the counters and the
+residence of each corrected message against simulation time, measured from
+the ODU beat that carries the last byte of the /S/'s superblock. The ten runs
+below pass on the RTL under the sign-off tool's bench check.
 
 .. list-table:: Testbench runs
    :header-rows: 1
-   :widths: 18 82
+   :widths: 16 60 24
 
    * - Run
      - Checks
+     - Result
    * - workload
      - all eight clients, beats back to back, ``tx_clk`` at +200 ppm, clients at
-       +100 ppm with PTP traffic, buffer fill held in bounds, prints
-       ``FIGURE odu_gbps`` (at least 14.7) and ``FIGURE client_mbaud`` (the lowest
-       port rate over at least 20,000 ``tx_clk`` cycles, at least 1,250)
+       +100 ppm with PTP traffic, no drop or underflow, FREQ within the fill
+       term's reach of the client's rate, ``FIGURE odu_gbps`` (at least 14.7)
+       and ``FIGURE client_mbaud`` (the lowest port rate over 20,500
+       ``tx_clk`` cycles, at least 1,250)
+     - pass, 14.719 Gb/s and 1,250.006 Mbaud, 300 messages corrected
    * - slow_clients
-     - clients at -100 ppm
+     - as workload with clients at -100 ppm
+     - pass, 98 messages corrected
    * - core_reset, tx_reset, apb_reset
      - each reset alone in mid-traffic, with an access in the first cycle after
-       it ends
+       it ends, register reset values and PSLVERR rules
+     - pass
    * - jc_errors
-     - CRC-8 and CRC-5 errors, Cm changes
+     - CRC-8 and CRC-5 errors counted exactly, Cm changes of 2%
+     - pass
    * - burst
      - input rule at its limit (no loss) and beyond it (counted drop, recovery)
+     - pass
    * - ptp_model
-     - cases ptp_positions (/S/ at every block position, both preamble lengths,
-       an idle slot at each place in the field) and ptp_tags (0, 1 and 2 VLAN
-       tags, IHL 5 and 6, a later IPv4 fragment that imitates an event message,
-       a bad FCS)
+     - directed cases ptp_positions (/S/ at every block position, both
+       preamble lengths) and ptp_tags (0, 1 and 2 VLAN tags, IHL 5, 6 and 15,
+       IPv4 fragments that imitate an event message, bad FCS)
+     - pass, 46 messages corrected
    * - ptp_slots
-     - full slots with a lost message, correct updates afterwards
+     - full slots with lost messages, correct updates afterwards
+     - pass, 11 messages not tagged and passed unchanged
+   * - ptp_mix
+     - four clients at -150,000 to +100 ppm with random event messages, short
+       preambles, bad FCS and look-alikes, /S/ at every even block position,
+       fields starting in both lanes and an idle cycle at every place in a
+       field
+     - pass, 123 messages corrected
 
 Besides the testbench, a scan shift simulation through every chain and a
 short four-state simulation, in which no control output may be unknown after

@@ -9,10 +9,11 @@ from .pcs import K28_5, encode_output
 COUNT_BITS = 16
 COUNT_MASK = (1 << COUNT_BITS) - 1
 EGRESS_COUNTS = 9
-PTP_SLOTS = 4
+PTP_SLOTS = 2
 SUPERBLOCK_COUNT_MASK = 0x3F
+HALF_COUNT_MASK = (1 << (COUNT_BITS + 1)) - 1
 NS_SHIFT = 16
-NS_PER_COUNT = 16
+NS_PER_HALF_COUNT = 8
 
 
 def mean_write_lag(core_period=8.695, tx_period=16.0, stages=2, gray_delay=0):
@@ -33,19 +34,25 @@ def write_time(synchronized_count, lag=WRITE_LAG):
     return (synchronized_count + lag) & COUNT_MASK
 
 
-def residence(read_time, write_time):
-    """Counts from the write to the pins: read time less write time plus the egress latency."""
-    return ((read_time - write_time) & COUNT_MASK) + EGRESS_COUNTS
+def residence(read_time, write_time, start_place=63):
+    """Half counts from the /S/ entering the buffer to the pins.
+
+    The write time belongs to the end of the superblock, and the /S/ at
+    character start_place (8 x block + position) entered 63 - start_place
+    characters, or half counts, before it.
+    """
+    counts = (read_time - write_time + EGRESS_COUNTS) & COUNT_MASK
+    return (2 * counts + 63 - start_place) & HALF_COUNT_MASK
 
 
-def correction_increment(residence_counts):
-    # correctionField is in ns * 2^16, and a count is taken as the nominal 16 ns tx_clk period
-    return residence_counts * NS_PER_COUNT << NS_SHIFT
+def correction_increment(residence_half_counts):
+    # correctionField is in ns * 2^16, and a half count is taken as 8 ns
+    return residence_half_counts * NS_PER_HALF_COUNT << NS_SHIFT
 
 
-def add_to_correction(field, residence_counts):
+def add_to_correction(field, residence_half_counts):
     """64-bit correction field bytes plus the residence, with carry through all eight octets."""
-    value = int.from_bytes(field, "big") + correction_increment(residence_counts)
+    value = int.from_bytes(field, "big") + correction_increment(residence_half_counts)
     return (value & 0xFFFFFFFFFFFFFFFF).to_bytes(8, "big")
 
 
@@ -56,18 +63,18 @@ def regenerated_fcs(received, sent_body):
     return value.to_bytes(4, "little")
 
 
-def corrected_frame(frame, residence_counts):
+def corrected_frame(frame, residence_half_counts):
     """The frame as the client port sends it.
 
-    residence_counts is None for an event message that found no slot, which
-    then passes unchanged, UDP checksum included.
+    residence_half_counts is None for an event message that found no slot,
+    which then passes unchanged, UDP checksum included.
     """
     ptp = classify(frame)
-    if not ptp.event or residence_counts is None:
+    if not ptp.event or residence_half_counts is None:
         return bytes(frame)
     body = bytearray(frame[:-4])
     field = ptp.correction_offset
-    body[field:field + 8] = add_to_correction(body[field:field + 8], residence_counts)
+    body[field:field + 8] = add_to_correction(body[field:field + 8], residence_half_counts)
     if ptp.udp:
         body[ptp.checksum_offset:ptp.checksum_offset + 2] = b"\0\0"
     return bytes(body) + regenerated_fcs(frame, body)

@@ -303,12 +303,13 @@ def headers_are_well_formed():
 
 @test
 def correction_with_full_carry():
-    assert demapper.add_to_correction(bytes(8), 1) == bytes([0, 0, 0, 0, 0, 0x10, 0, 0])
-    assert demapper.add_to_correction(b"\xff" * 8, 1) == bytes([0, 0, 0, 0, 0, 0x0F, 0xFF, 0xFF])
+    assert demapper.add_to_correction(bytes(8), 1) == bytes([0, 0, 0, 0, 0, 0x08, 0, 0])
+    assert demapper.add_to_correction(b"\xff" * 8, 1) == bytes([0, 0, 0, 0, 0, 0x07, 0xFF, 0xFF])
     half_ns_early = (-0x8000 & 0xFFFFFFFFFFFFFFFF).to_bytes(8, "big")
-    later = demapper.add_to_correction(half_ns_early, 500)
-    assert int.from_bytes(later, "big") == 500 * 16 * 65536 - 0x8000
-    assert demapper.residence(0x0005, 0xFFFE) == 7 + demapper.EGRESS_COUNTS
+    later = demapper.add_to_correction(half_ns_early, 1003)
+    assert later == bytes.fromhex("000000001F578000")
+    assert demapper.residence(0x0005, 0xFFFE) == 2 * (7 + demapper.EGRESS_COUNTS)
+    assert demapper.residence(4660, 4189, start_place=20) == 1003
     assert demapper.write_time(0xFFFF, 2) == 1
 
 
@@ -317,7 +318,7 @@ def corrected_frames():
     for udp in (False, True):
         for bad in (False, True):
             frame = ethernet.ptp_frame(0, sequence=9, correction=0x1234, udp=udp, ihl=6, bad_fcs=bad)
-            out = demapper.corrected_frame(frame, 480)
+            out = demapper.corrected_frame(frame, 960)
             ptp = ethernet.classify(frame)
             field = ptp.correction_offset
             assert int.from_bytes(out[field:field + 8], "big") == 0x1234 + (480 << 20)

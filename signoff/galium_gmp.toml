@@ -23,3 +23,14 @@ name = "client_pair"
 lef = "build/client_pair/views/client_pair.lef"
 gds = "build/client_pair/6_final.gds"
 lib = { slow = "build/client_pair/views/client_pair_slow.lib", typical = "build/client_pair/views/client_pair_typ.lib", fast = "build/client_pair/views/client_pair_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after synthesis and the chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts a transfer on PSEL alone and raises a registered PREADY only in the access phase, so PENABLE adds nothing"
