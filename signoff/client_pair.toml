@@ -23,3 +23,45 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after synthesis and the chains are stitched by location after placement"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["client[*].u_lane.count_gray[*]_reg", "client[*].u_lane.rd_count_gray[*]_reg", "client[*].u_lane.u_buffer_write.publish_gray[*]_reg", "client[*].u_lane.u_event_slots.read_gray[*]_reg", "client[*].u_lane.u_event_slots.u_write_sync.d[*]_reg"]
+reason = "Gray-coded buffer and slot pointers and the Gray accumulator count, each changing one bit at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["client[*].u_lane.u_freq_xfer.u_ack_sync.d_reg", "client[*].u_lane.u_freq_xfer.u_request_sync.d_reg", "u_counter_xfer.u_ack_sync.d_reg", "u_counter_xfer.u_request_sync.d_reg"]
+reason = "request and acknowledge levels of the held-register crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["enable_q[*]_reg"]
+reason = "client enable, a level that flushes the read side while it is low"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+reason = "tx_clk reset, released through its own synchronizer in each domain that flushes on it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_clk reset, released through its own synchronizer in each domain that flushes on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counter_xfer.held[*]_reg"]
+reason = "held counter value, captured only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["client[*].u_lane.u_freq_xfer.held[*]_reg"]
+reason = "held frequency word, captured only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["client[*].u_lane.u_event_slots.entry[*][*]_reg"]
+reason = "event slot entries, read only below the synchronized write pointer"
