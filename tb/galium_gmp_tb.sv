@@ -110,26 +110,26 @@ module galium_gmp_tb;
     // the tx_clk edge that puts it on the pins. The design counts from the flag-word write of
     // the superblock and adds (63 - k) characters of 8 ns for an /S/ at place k in it, so we
     // add the same term to our time. What is left between our time and the added correction
-    // is the ingress delay D plus the error of the write time. D is ten core cycles at least
-    // (eight stages to the word queue output, the partition's input register and the flag
-    // write, 87 ns). The last byte can then wait in the packer residue for the client's next
-    // data beat and behind up to three words in its queue, about fifteen more cycles with
-    // beats back to back (up to 220 ns in all). The write time is the synchronized count plus
-    // WRITE_LAG, which puts it between 0.09 counts early and 0.91 counts late, so the offset is
-    // D - 1.4 ns to D + 14.6 ns, or 86 to 235 ns, with a mean near 110 ns.
+    // is the ingress delay D plus the error of the write time. D is fourteen core cycles at
+    // least (thirteen stages to the partition's wr_* ports, the partition's input register and
+    // the flag write, 122 ns). The last byte can then wait in the packer residue for the
+    // client's next data beat and behind up to three words in its queue, about fifteen more
+    // cycles with beats back to back (up to 255 ns in all). The write time is the synchronized
+    // count plus WRITE_LAG, which puts it between 0.09 counts early and 0.91 counts late, so
+    // the offset is D - 1.4 ns to D + 14.6 ns, or 121 to 270 ns, with a mean near 145 ns.
     //
-    // Every corrected message must fall in [64, 320] ns, where the upper margin is for the
+    // Every corrected message must fall in [96, 352] ns, where the upper margin is for the
     // idle cycles in the model's cases. The spread over a run must stay within 160 ns (the
-    // residue and queue wait plus one count) and the mean within [80, 140] ns. Once a run has
+    // residue and queue wait plus one count) and the mean within [115, 175] ns. Once a run has
     // 20 messages its lowest offset sits within a few ns of D - 1.4 ns, so we hold it under
-    // 110 ns, which allows two more pipeline stages but not a write time two counts late. Two
+    // 145 ns, which allows two more pipeline stages but not a write time two counts late. Two
     // back-to-back Sync messages are 670 ns apart, so a message paired with another message's
     // slot is caught.
-    localparam real RESIDENCE_ERR_MIN = 64.0;
-    localparam real RESIDENCE_ERR_MAX = 320.0;
-    localparam real RESIDENCE_MEAN_MIN = 80.0;
-    localparam real RESIDENCE_MEAN_MAX = 140.0;
-    localparam real RESIDENCE_LOWEST_MAX = 110.0;
+    localparam real RESIDENCE_ERR_MIN = 96.0;
+    localparam real RESIDENCE_ERR_MAX = 352.0;
+    localparam real RESIDENCE_MEAN_MIN = 115.0;
+    localparam real RESIDENCE_MEAN_MAX = 175.0;
+    localparam real RESIDENCE_LOWEST_MAX = 145.0;
     localparam real RESIDENCE_SPREAD_MAX = 160.0;
     real residence_err_sum = 0.0;
     real residence_err_min = 1.0e9;

@@ -3,7 +3,7 @@
 // four-level prefix network, then shift in four levels (by 1, 2, 4 and 8 lanes), smallest
 // first, which never lets two bytes meet. The shifts by 1 and 2 run in the first cycle.
 // The last three data bytes also leave separately, so the packer's leftover loop needs no
-// wide shift.
+// wide shift, and the client of each beat leaves a cycle ahead for the packer's context read.
 module byte_compactor (
     input              clk,
     input              rst_n,
@@ -14,8 +14,10 @@ module byte_compactor (
     output reg [127:0] beat_data,
     output reg [23:0]  beat_tail,
     output reg [4:0]   beat_count,
-    output reg [2:0]   beat_client,
-    output reg         beat_valid
+    output reg [7:0]   beat_select,
+    output reg         beat_valid,
+    output reg [7:0]   ahead_select,
+    output reg         ahead_valid
 );
 
     // Stuff bytes below each lane
@@ -95,22 +97,20 @@ module byte_compactor (
     reg [15:0]  stage_present;
     reg [31:0]  stage_distance;
     reg [4:0]   stage_count;
-    reg [2:0]   stage_client;
-    reg         stage_valid;
 
     always @(posedge clk) begin
         stage_data     <= early_data;
         stage_present  <= early_present;
         stage_distance <= early_distance;
         stage_count    <= 5'd16 - stuff_total;
-        stage_client   <= in_client;
+        ahead_select   <= 8'd1 << in_client;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            stage_valid <= 1'b0;
+            ahead_valid <= 1'b0;
         else
-            stage_valid <= in_valid;
+            ahead_valid <= in_valid;
     end
 
     // Shift by 4 and 8
@@ -159,14 +159,14 @@ module byte_compactor (
         beat_data   <= late_data;
         beat_tail   <= tail;
         beat_count  <= stage_count;
-        beat_client <= stage_client;
+        beat_select <= ahead_select;
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             beat_valid <= 1'b0;
         else
-            beat_valid <= stage_valid;
+            beat_valid <= ahead_valid;
     end
 
 endmodule

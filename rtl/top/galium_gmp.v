@@ -51,6 +51,7 @@ module galium_gmp (
     // Stage 1, input registers
     wire [127:0] ingress_data;
     wire [2:0]   ingress_client;
+    wire [7:0]   ingress_select;
     wire         ingress_payload;
     wire         ingress_overhead;
     wire         ingress_frame_start;
@@ -65,6 +66,7 @@ module galium_gmp (
         .odu_sof(odu_sof),
         .beat_data(ingress_data),
         .beat_client(ingress_client),
+        .beat_select(ingress_select),
         .beat_payload(ingress_payload),
         .beat_overhead(ingress_overhead),
         .beat_frame_start(ingress_frame_start)
@@ -73,6 +75,7 @@ module galium_gmp (
     // Stage 2, justification control
     wire [127:0] jc_data;
     wire [2:0]   jc_client;
+    wire [7:0]   jc_select;
     wire         jc_payload;
     wire         jc_frame_start;
     wire [13:0]  jc_cm;
@@ -88,11 +91,13 @@ module galium_gmp (
         .rst_n(core_reset_n),
         .in_data(ingress_data),
         .in_client(ingress_client),
+        .in_select(ingress_select),
         .in_payload(ingress_payload),
         .in_overhead(ingress_overhead),
         .in_frame_start(ingress_frame_start),
         .beat_data(jc_data),
         .beat_client(jc_client),
+        .beat_select(jc_select),
         .beat_payload(jc_payload),
         .beat_frame_start(jc_frame_start),
         .beat_cm(jc_cm),
@@ -104,7 +109,7 @@ module galium_gmp (
         .crc5_error(crc5_error)
     );
 
-    // Stages 3 to 5, data and stuff marks
+    // Stages 3 to 6, data and stuff marks
     wire [127:0] marked_data;
     wire [15:0]  marked_lanes;
     wire [2:0]   marked_client;
@@ -115,6 +120,7 @@ module galium_gmp (
         .rst_n(core_reset_n),
         .in_data(jc_data),
         .in_client(jc_client),
+        .in_select(jc_select),
         .in_payload(jc_payload),
         .in_frame_start(jc_frame_start),
         .in_cm(jc_cm),
@@ -125,12 +131,14 @@ module galium_gmp (
         .beat_valid(marked_valid)
     );
 
-    // Stages 6 and 7, compaction
+    // Stages 7 and 8, compaction
     wire [127:0] packed_data;
     wire [23:0]  packed_tail;
     wire [4:0]   packed_count;
-    wire [2:0]   packed_client;
+    wire [7:0]   packed_select;
     wire         packed_valid;
+    wire [7:0]   ahead_select;
+    wire         ahead_valid;
 
     byte_compactor u_compactor (
         .clk(core_clk),
@@ -142,15 +150,18 @@ module galium_gmp (
         .beat_data(packed_data),
         .beat_tail(packed_tail),
         .beat_count(packed_count),
-        .beat_client(packed_client),
-        .beat_valid(packed_valid)
+        .beat_select(packed_select),
+        .beat_valid(packed_valid),
+        .ahead_select(ahead_select),
+        .ahead_valid(ahead_valid)
     );
 
-    // Stage 8, words
+    // Stages 9 and 10, words and queue pointers
     wire [127:0] word_data;
-    wire [2:0]   word_count;
-    wire [2:0]   word_client;
-    wire         word_valid;
+    wire [63:0]  slot_load;
+    wire [23:0]  read_slot;
+    wire [7:0]   read_valid;
+    wire [23:0]  words_dropped;
 
     word_packer u_packer (
         .clk(core_clk),
@@ -158,32 +169,34 @@ module galium_gmp (
         .in_data(packed_data),
         .in_tail(packed_tail),
         .in_count(packed_count),
-        .in_client(packed_client),
+        .in_select(packed_select),
         .in_valid(packed_valid),
+        .ahead_select(ahead_select),
+        .ahead_valid(ahead_valid),
         .word_data(word_data),
-        .word_count(word_count),
-        .word_client(word_client),
-        .word_valid(word_valid)
+        .slot_load(slot_load),
+        .read_slot(read_slot),
+        .read_valid(read_valid),
+        .dropped(words_dropped)
     );
 
-    // Stage 9, word queues
+    // Stages 11 to 13, word queues above each pair
     wire [7:0]   queue_valid;
     wire [255:0] queue_data;
-    wire [23:0]  words_dropped;
 
-    genvar c;
+    genvar p;
     generate
-        for (c = 0; c < 8; c = c + 1) begin : gen_queue
+        for (p = 0; p < 4; p = p + 1) begin : gen_queue
             word_queue u_queue (
                 .clk(core_clk),
                 .rst_n(core_reset_n),
                 .test_enable(test_enable),
-                .in_write(word_valid & (word_client == c)),
-                .in_count(word_count),
                 .in_data(word_data),
-                .out_valid(queue_valid[c]),
-                .out_data(queue_data[32*c +: 32]),
-                .dropped(words_dropped[3*c +: 3])
+                .in_load(slot_load[16*p +: 16]),
+                .in_read(read_slot[6*p +: 6]),
+                .in_valid(read_valid[2*p +: 2]),
+                .out_valid(queue_valid[2*p +: 2]),
+                .out_data(queue_data[64*p +: 64])
             );
         end
     endgenerate
@@ -309,7 +322,7 @@ module galium_gmp (
         .rst_n(core_reset_n),
         .test_enable(test_enable),
         .frame_start(jc_frame_start),
-        .frame_client(jc_client),
+        .frame_select(jc_select),
         .cm_current(cm_current),
         .cnd_current(cnd_current),
         .fill_level(fill_level),

@@ -8,11 +8,13 @@ module jc_decode (
     input              rst_n,
     input      [127:0] in_data,
     input      [2:0]   in_client,
+    input      [7:0]   in_select,
     input              in_payload,
     input              in_overhead,
     input              in_frame_start,
     output reg [127:0] beat_data,
     output reg [2:0]   beat_client,
+    output reg [7:0]   beat_select,
     output reg         beat_payload,
     output reg         beat_frame_start,
     output reg [13:0]  beat_cm,
@@ -65,12 +67,37 @@ module jc_decode (
     wire [7:0]  cm_checked_flat;
 
     // Selected client
-    wire [1:0] row_selected    = row_flat[2*in_client +: 2];
-    wire       framed_selected = framed_flat[in_client];
-    wire [7:0] jc1_selected    = jc1_flat[8*in_client +: 8];
-    wire [7:0] jc2_selected    = jc2_flat[8*in_client +: 8];
-    wire [9:0] cnd_selected    = cnd_pending_flat[10*in_client +: 10];
-    wire [1:0] row_now         = in_frame_start ? 2'd0 : row_selected + 2'd1;
+    reg [1:0]  row_selected;
+    reg        framed_selected;
+    reg [7:0]  jc1_selected;
+    reg [7:0]  jc2_selected;
+    reg [9:0]  cnd_selected;
+    reg        checked_selected;
+    reg [13:0] cm_in_use;
+    integer    client;
+
+    always @(*) begin
+        row_selected     = 2'd0;
+        framed_selected  = 1'b0;
+        jc1_selected     = 8'd0;
+        jc2_selected     = 8'd0;
+        cnd_selected     = 10'd0;
+        checked_selected = 1'b0;
+        cm_in_use        = 14'd0;
+        for (client = 0; client < 8; client = client + 1) begin
+            if (in_select[client]) begin
+                row_selected     = row_selected | row_flat[2*client +: 2];
+                framed_selected  = framed_selected | framed_flat[client];
+                jc1_selected     = jc1_selected | jc1_flat[8*client +: 8];
+                jc2_selected     = jc2_selected | jc2_flat[8*client +: 8];
+                cnd_selected     = cnd_selected | cnd_pending_flat[10*client +: 10];
+                checked_selected = checked_selected | cm_checked_flat[client];
+                cm_in_use        = cm_in_use | cm_current[14*client +: 14];
+            end
+        end
+    end
+
+    wire [1:0] row_now = in_frame_start ? 2'd0 : row_selected + 2'd1;
 
     // CRC checks on the row 3 beat
     wire check_row = in_overhead & (row_now == 2'd2) & framed_selected;
@@ -92,7 +119,7 @@ module jc_decode (
             reg [9:0]  cnd;
             reg [1:0]  increment_decrement;
 
-            wire hit = in_overhead & (in_client == c);
+            wire hit = in_overhead & in_select[c];
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -150,14 +177,14 @@ module jc_decode (
     endgenerate
 
     // Cm for this beat, after any frame start update
-    wire [13:0] cm_in_use = cm_current[14*in_client +: 14];
-    wire        cm_switch = in_frame_start & cm_checked_flat[in_client];
+    wire        cm_switch = in_frame_start & checked_selected;
     wire [13:0] cm_next   = cm_switch ? {jc1_selected, jc2_selected[7:2]} : cm_in_use;
 
     // Beat out
     always @(posedge clk) begin
         beat_data   <= in_data;
         beat_client <= in_client;
+        beat_select <= in_select;
         beat_cm     <= cm_next;
         beat_step   <= (cm_next >= PERIOD) ? 14'd0 : cm_next;
     end
@@ -171,8 +198,8 @@ module jc_decode (
         end else begin
             beat_payload     <= in_payload;
             beat_frame_start <= in_frame_start;
-            crc8_error       <= (check_row & ~cm_good) ? (8'd1 << in_client) : 8'd0;
-            crc5_error       <= (check_row & ~cnd_good) ? (8'd1 << in_client) : 8'd0;
+            crc8_error       <= (check_row & ~cm_good) ? in_select : 8'd0;
+            crc5_error       <= (check_row & ~cnd_good) ? in_select : 8'd0;
         end
     end
 

@@ -9,6 +9,7 @@ module odu_ingress (
     input              odu_sof,
     output reg [127:0] beat_data,
     output reg [2:0]   beat_client,
+    output reg [7:0]   beat_select,
     output reg         beat_payload,
     output reg         beat_overhead,
     output reg         beat_frame_start
@@ -18,6 +19,7 @@ module odu_ingress (
     always @(posedge clk) begin
         beat_data   <= odu_data;
         beat_client <= odu_trib;
+        beat_select <= 8'd1 << odu_trib;
     end
 
     // Beat type

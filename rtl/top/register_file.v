@@ -7,7 +7,7 @@ module register_file (
     input      [44:0]  request,
     input              response_busy,
     output             response_load,
-    output reg [32:0]  response,
+    output     [32:0]  response,
     output reg [7:0]   client_enable,
     output reg [31:0]  lf_scale,
     output reg [15:0]  lf_gain,
@@ -74,14 +74,20 @@ module register_file (
         end
     end
 
-    // Read select, registered as one-hot groups
-    // We read one cycle after the request, from registered one-hot selects, because the
-    // 64-word client block is too wide a mux to follow the address decode in one cycle.
-    reg       serve;
-    reg       serve_error;
-    reg [7:0] client_hot;
-    reg [7:0] word_hot;
-    reg [3:0] local_hot;
+    // Read select, registered as one-hot words
+    // We read one cycle after the request, from a registered one-hot select of every word,
+    // because the 64-word client block is too wide a mux to follow the address decode in
+    // one cycle. The select is cleared after that cycle. Each pair's clients are read into
+    // their own register next to their counters, which holds until the next read of that
+    // pair, and the response takes the pair that was addressed last.
+    reg        serve;
+    reg        serve_error;
+    reg [63:0] word_select;
+    reg [3:0]  local_select;
+    reg [3:0]  group_hit;
+
+    wire client_block = address[11:8] == 4'h1 && address[1:0] == 2'b00;
+    wire local_block  = address == CTRL || address == LF_SCALE || address == LF_GAIN || address == STATUS;
 
     always @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n)
@@ -91,34 +97,60 @@ module register_file (
     end
 
     always @(posedge clk) begin
+        word_select  <= (request_valid && client_block) ? 64'd1 << address[7:2] : 64'd0;
+        local_select <= request_valid ? {address == STATUS, address == LF_GAIN, address == LF_SCALE, address == CTRL} : 4'd0;
         if (request_valid) begin
             serve_error <= error;
-            client_hot  <= (address[11:8] == 4'h1 && address[1:0] == 2'b00) ? (8'd1 << address[7:5]) : 8'd0;
-            word_hot    <= 8'd1 << address[4:2];
-            local_hot   <= {address == STATUS, address == LF_GAIN, address == LF_SCALE, address == CTRL};
+            group_hit   <= {4{client_block}} & (4'd1 << address[7:6]) | {3'd0, local_block};
         end
     end
 
+    // Pair groups
+    reg [127:0] group_data;
+    reg [3:0]   group_load;
+    integer     group;
+    integer     word;
+
+    always @(*) begin
+        group_data = 128'd0;
+        for (group = 0; group < 4; group = group + 1) begin
+            for (word = 0; word < 16; word = word + 1) begin
+                if (word_select[16*group + word])
+                    group_data[32*group +: 32] = group_data[32*group +: 32] | client_words[512*group + 32*word +: 32];
+            end
+            group_load[group] = word_select[16*group +: 16] != 16'd0;
+        end
+        if (local_select[0])
+            group_data[31:0] = group_data[31:0] | {24'd0, client_enable};
+        if (local_select[1])
+            group_data[31:0] = group_data[31:0] | lf_scale;
+        if (local_select[2])
+            group_data[31:0] = group_data[31:0] | {16'd0, lf_gain};
+        if (local_select[3])
+            group_data[31:0] = group_data[31:0] | {24'd0, locked};
+        group_load[0] = group_load[0] | (local_select != 4'd0);
+    end
+
+    reg [127:0] group_read;
+
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : gen_group
+            always @(posedge clk) begin
+                if (group_load[g])
+                    group_read[32*g +: 32] <= group_data[32*g +: 32];
+            end
+        end
+    endgenerate
+
     reg [31:0] read_data;
-    integer    client;
-    integer    word;
 
     always @(*) begin
         read_data = 32'd0;
-        for (client = 0; client < 8; client = client + 1) begin
-            for (word = 0; word < 8; word = word + 1) begin
-                if (client_hot[client] & word_hot[word])
-                    read_data = read_data | client_words[256*client + 32*word +: 32];
-            end
+        for (group = 0; group < 4; group = group + 1) begin
+            if (group_hit[group])
+                read_data = read_data | group_read[32*group +: 32];
         end
-        if (local_hot[0])
-            read_data = read_data | {24'd0, client_enable};
-        if (local_hot[1])
-            read_data = read_data | lf_scale;
-        if (local_hot[2])
-            read_data = read_data | {16'd0, lf_gain};
-        if (local_hot[3])
-            read_data = read_data | {24'd0, locked};
     end
 
     // Response back to the APB side
@@ -133,10 +165,7 @@ module register_file (
             pending <= 1'b0;
     end
 
-    always @(posedge clk) begin
-        if (serve)
-            response <= {serve_error, read_data};
-    end
+    assign response = {serve_error, read_data};
 
     assign response_load = pending & ~response_busy;
 

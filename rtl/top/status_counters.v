@@ -19,7 +19,15 @@ module status_counters (
         for (c = 0; c < 8; c = c + 1) begin : gen_client
             // Core-domain events, pair event bits in order: lost, CRC, dropped, untagged, tagged
             wire [4:0] events  = pair_event[10*(c/2) + 5*(c%2) +: 5];
-            wire [2:0] dropped = words_dropped[3*c +: 3];
+            reg  [2:0] dropped;
+
+            // The drop count is taken one cycle late, to split the wire from the packer.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    dropped <= 3'd0;
+                else
+                    dropped <= words_dropped[3*c +: 3];
+            end
 
             reg [15:0] crc8_count;
             reg [15:0] crc5_count;
@@ -41,14 +49,23 @@ module status_counters (
                     tagged_count           <= 16'd0;
                     untagged_count         <= 16'd0;
                 end else begin
-                    crc8_count             <= crc8_count + {15'd0, crc8_error[c]};
-                    crc5_count             <= crc5_count + {15'd0, crc5_error[c]};
-                    word_drop_count        <= word_drop_count + {13'd0, dropped};
-                    superblock_drop_count  <= superblock_drop_count + {15'd0, events[2]};
-                    superblock_error_count <= superblock_error_count + {15'd0, events[1]};
-                    lost_count             <= lost_count + {15'd0, events[0]};
-                    tagged_count           <= tagged_count + {15'd0, events[4]};
-                    untagged_count         <= untagged_count + {15'd0, events[3]};
+                    // The partition's events only pick the incremented count, because they
+                    // arrive late over the long wires from the pairs.
+                    if (crc8_error[c])
+                        crc8_count <= crc8_count + 16'd1;
+                    if (crc5_error[c])
+                        crc5_count <= crc5_count + 16'd1;
+                    word_drop_count <= word_drop_count + {13'd0, dropped};
+                    if (events[2])
+                        superblock_drop_count <= superblock_drop_count + 16'd1;
+                    if (events[1])
+                        superblock_error_count <= superblock_error_count + 16'd1;
+                    if (events[0])
+                        lost_count <= lost_count + 16'd1;
+                    if (events[4])
+                        tagged_count <= tagged_count + 16'd1;
+                    if (events[3])
+                        untagged_count <= untagged_count + 16'd1;
                 end
             end
 

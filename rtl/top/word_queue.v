@@ -1,75 +1,78 @@
-// Eight-word queue of one client in front of its partition write port
-// Up to four words arrive per beat and one leaves per cycle. The packer hands the words
-// already rotated, so slot s always loads word lane s mod 4 and only its clock gate is
-// decoded. Words that do not fit are counted and the queue is emptied, because the stream
-// has a gap from then on and the partition re-hunts its delineation.
+// Eight-word queues of one client pair in front of the partition's write ports
+// The packer keeps the queue pointers at the centre of the band and sends the words with
+// each slot's load and the slot to read. We take all of it into one register stage, so the
+// loads and the reads stay in step, and register the head word again on its way out. Both
+// stages split the long wires between the centre and the pair.
 module word_queue (
     input              clk,
     input              rst_n,
     input              test_enable,
-    input              in_write,
-    input      [2:0]   in_count,
     input      [127:0] in_data,
-    output             out_valid,
-    output     [31:0]  out_data,
-    output reg [2:0]   dropped
+    input      [15:0]  in_load,
+    input      [5:0]   in_read,
+    input      [1:0]   in_valid,
+    output reg [1:0]   out_valid,
+    output reg [63:0]  out_data
 );
 
-    reg [3:0] write_pointer;
-    reg [3:0] read_pointer;
+    // Broadcast stage
+    reg [127:0] data;
+    reg [15:0]  load;
+    reg [5:0]   read;
+    reg [1:0]   valid;
 
-    // Space, counting the word that leaves this cycle
-    wire [3:0] occupancy = write_pointer - read_pointer;
-    wire       reading   = occupancy != 4'd0;
-    wire [3:0] space     = 4'd8 - occupancy + {3'd0, reading};
-    wire [3:0] incoming  = in_write ? {1'b0, in_count} : 4'd0;
-    wire       overflow  = incoming > space;
-    wire [3:0] write_end = write_pointer + incoming;
+    always @(posedge clk) begin
+        data <= in_data;
+        read <= in_read;
+    end
 
-    // The write pointer always advances by the full count to stay in step with the packer.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 4'd0;
-            read_pointer  <= 4'd0;
-            dropped       <= 3'd0;
+            load  <= 16'd0;
+            valid <= 2'd0;
         end else begin
-            write_pointer <= write_end;
-            dropped       <= overflow ? incoming[2:0] - space[2:0] : 3'd0;
-            if (overflow)
-                read_pointer <= write_end;
-            else if (reading)
-                read_pointer <= read_pointer + 4'd1;
+            load  <= in_load;
+            valid <= in_valid;
         end
     end
 
-    // Storage
-    wire [255:0] storage_flat;
+    // Storage, slot s takes word lane s mod 4
+    wire [511:0] storage_flat;
 
+    genvar c;
     genvar s;
     generate
-        for (s = 0; s < 8; s = s + 1) begin : gen_slot
-            wire [2:0] slot_offset = s[2:0] - write_pointer[2:0];
-            wire       slot_load   = {1'b0, slot_offset} < incoming;
-            wire       slot_clock;
-            reg [31:0] word;
+        for (c = 0; c < 2; c = c + 1) begin : gen_client
+            for (s = 0; s < 8; s = s + 1) begin : gen_slot
+                wire       slot_clock;
+                reg [31:0] word;
 
-            clock_gate u_gate (
-                .clk(clk),
-                .enable(slot_load),
-                .test_enable(test_enable),
-                .gclk(slot_clock)
-            );
+                clock_gate u_gate (
+                    .clk(clk),
+                    .enable(load[8*c + s]),
+                    .test_enable(test_enable),
+                    .gclk(slot_clock)
+                );
 
-            always @(posedge slot_clock) begin
-                word <= in_data[32*(s % 4) +: 32];
+                always @(posedge slot_clock) begin
+                    word <= data[32*(s % 4) +: 32];
+                end
+
+                assign storage_flat[256*c + 32*s +: 32] = word;
             end
-
-            assign storage_flat[32*s +: 32] = word;
         end
     endgenerate
 
-    // Head word out, registered at the partition's input
-    assign out_valid = reading;
-    assign out_data  = storage_flat[32*read_pointer[2:0] +: 32];
+    // Head words out
+    always @(posedge clk) begin
+        out_data <= {storage_flat[256 + 32*read[5:3] +: 32], storage_flat[32*read[2:0] +: 32]};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            out_valid <= 2'd0;
+        else
+            out_valid <= valid;
+    end
 
 endmodule
