@@ -3,8 +3,8 @@ Galium-GMP integration notes
 =============================
 
 Galium-GMP is a long strip placed between the ODU2 demultiplexer to its north
-and the client SerDes group to its south. The first floorplan is 5,450 x
-910 um. It is redrawn from the synthesized area, and the LEF in the hand-off
+and the client SerDes group to its south. The outline solved from the
+synthesized area is 5,714.88 x 952.56 um (run r03). The LEF in the hand-off
 gives the final outline. The block uses all layers up to TopMetal2, so
 nothing of the chip is routed over it.
 

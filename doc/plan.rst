@@ -220,25 +220,34 @@ Top pipeline
      - Work
    * - 1
      - ``odu_ingress``
-     - input registers at the north pins, beat type
+     - input registers at the north pins, beat type, one-hot client select
    * - 2
      - ``jc_decode``
      - per client JC1 to JC6 capture, CRC-8 on Cm, CRC-5 on CnD
-   * - 3-4
+   * - 3-6
      - ``sigma_delta``
-     - context loop that reads the client's position, marks 16 lanes data or
-       stuff and writes back the advanced position, with a bypass for the same
-       client on the next cycle
-   * - 5-6
+     - context loop that reads the client's position and writes back the
+       advanced position, with a bypass for the same client on the next cycle,
+       then the lane multiples and the data or stuff marks of lanes 0 to 7 and
+       8 to 15
+   * - 7-8
      - ``byte_compactor``
      - prefix counts and a log shifter pack the data bytes to the low lanes
-   * - 7
+   * - 9-10
      - ``word_packer``
      - second context loop, holding a residue of 0 to 3 bytes per client, up
-       to four words out
-   * - 8
-     - ``word_queue`` x 8
-     - eight words per client, one word per cycle to the partition
+       to four words out, then the rotation to the queue positions and every
+       queue's pointers and load decisions
+   * - 11-13
+     - ``word_queue`` x 4
+     - one block above each pair: a registered broadcast of the words and
+       loads, eight words per client, and an output register at the pair's
+       ``wr_*`` pins
+
+The band is 5.7 mm long and the placer spreads the pipeline along it, so each
+one-cycle loop is kept to one register set and its bypass, and every stage
+that crosses the band carries little logic. Client selects travel one-hot for
+the same reason.
 
 Beats of one client can arrive back to back, which is why both context loops
 close in one cycle. A beat brings at most 16 data bytes, which with a residue
@@ -605,11 +614,42 @@ above that partition.
      - 5,450 / 910 = 5.99
 
 The band is sized from its flop count rather than from an average cell,
-because 2,048 of the top's 3,800 flops are in the word queues. The first
-synthesis (run r01) found about 7,140 flops in the top's own logic, about
-twice the estimate, so the band must be about twice the height in this table,
-and the outline is solved again together with the partition outline and the
-6:1 ratio.
+because 2,048 of the top's 3,800 flops are in the word queues.
+
+Solved outline
+--------------
+
+The first synthesis found the top's own logic about twice the estimate, so the
+outline is solved again from both synthesized netlists (``flow/outline.tcl``).
+For a strip of width W and height W / 6, the band and the south margin take
+the top's row area divided by W, and each partition is (W - 3 x 30) / 4 wide
+and takes the rest of the height. The partition's core must hold its cells at
+52% plus the two SRAMs with their 10 um halos, and that core grows with W, so
+W is found by bisection. The sizes below are from the netlists of commit
+``e5df1bd`` (run r03).
+
+.. list-table:: Solved outline
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - partition cell area
+     - 352,757 um², so 1,026,281 um² of core including 347,901 um² kept out
+       around the SRAMs
+   * - top cell area
+     - 671,696 um², so 1,158,097 um² of rows at 58%
+   * - strip width
+     - 5,715.2 um from the bisection, 5,714.88 um on the site grid
+   * - partition
+     - 1,406.40 x 748.44 um, 52.2% utilization at the floorplan
+   * - band
+     - 184.12 um, 57.6% utilization at the floorplan
+   * - strip
+     - 5,714.88 x 952.56 um, ratio 5.999
+
+Because the partition's width follows the top's area, a change to the top's
+RTL moves the partition outline too, and the flow then rebuilds both levels.
 
 Clocks and skew
 ===============

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Timing is at the slow corner with 5% derates
+Each row is one run of the flow, and the file of the same number beside this one is its record. Timing is at the slow corner with 5% derates
 and the specification's uncertainties; before the clock tree it uses ideal
 clocks. A dash means the stage was not reached.
 
@@ -18,7 +18,7 @@ clocks. A dash means the stage was not reached.
      - Overflow
      - DRC
      - Cell area (um2)
-   * - :doc:`r01 <r01_first_synthesis>`
+   * - r01
      - e84419c
      - client_pair
      - synthesis
@@ -28,7 +28,7 @@ clocks. A dash means the stage was not reached.
      - -
      - -
      - 355,243 (cells, without macros)
-   * - :doc:`r02 <r02_first_placement>`
+   * - r02
      - 6685d5e
      - client_pair
      - detailed placement
@@ -38,7 +38,7 @@ clocks. A dash means the stage was not reached.
      - -
      - -
      - 722,767 (with macros)
-   * - :doc:`r02 <r02_first_placement>`
+   * - r02
      - 6685d5e
      - galium_gmp
      - detailed placement
@@ -48,3 +48,23 @@ clocks. A dash means the stage was not reached.
      - -
      - -
      - 4,937,090 (with blocks)
+   * - r03
+     - e5df1bd
+     - client_pair
+     - detailed placement
+     - +0.888 (core_clk)
+     - 0
+     - -0.361 (tx_clk, ideal clocks)
+     - -
+     - -
+     - 723,393 (with macros)
+   * - r03
+     - e5df1bd
+     - galium_gmp
+     - detailed placement
+     - +0.827 (core_clk)
+     - 0
+     - +0.319 (core_clk, ideal clocks)
+     - -
+     - -
+     - 5,059,552 (with blocks)

@@ -65,3 +65,39 @@ reason = "held frequency word, captured only on the synchronized request"
 scheme = "qualified"
 from = ["client[*].u_lane.u_event_slots.entry[*][*]_reg"]
 reason = "event slot entries, read only below the synchronized write pointer"
+
+# Port budgets, derived from the top's in the constraints
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "wr_*"
+input_ns = [0.4, 3.5]
+
+[[timing.port]]
+name = "freq_*"
+input_ns = [0.4, 3.5]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.4, 3.5]
+
+[[timing.port]]
+name = "fill_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "stat_*"
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "client_*"
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

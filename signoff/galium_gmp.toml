@@ -34,3 +34,31 @@ reason = "scan flops replace plain ones after synthesis and the chains are stitc
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the APB slave starts a transfer on PSEL alone and raises a registered PREADY only in the access phase, so PENABLE adds nothing"
+
+# Port budgets: the specification's in both modes, and half a period for scan
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "odu_*"
+modes = ["shift"]
+input_ns = [0.4, 3.5]
+
+[[timing.port]]
+name = "client_*"
+modes = ["shift"]
+output_ns = [0.0, 7.2]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]

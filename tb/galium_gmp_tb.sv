@@ -62,8 +62,8 @@ module galium_gmp_tb;
     wire          apb_pslverr;
     logic         scan_en = 1'b0;
     logic         test_mode = 1'b0;
-    logic [28:0]  scan_in = '0;
-    wire  [28:0]  scan_out;
+    logic [29:0]  scan_in = '0;
+    wire  [29:0]  scan_out;
 
     galium_gmp dut (
         .core_clk(core_clk),

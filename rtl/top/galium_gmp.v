@@ -30,13 +30,13 @@ module galium_gmp (
     input          scan_en,
     input          test_mode,
     // verilator lint_off UNUSEDSIGNAL
-    input  [28:0]  scan_in,
+    input  [29:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output [28:0]  scan_out
+    output [29:0]  scan_out
 );
 
     // PENABLE is not used because a transfer starts on PSEL alone. The top's own chains on
-    // scan_in[28:20] and scan_out[28:20] are stitched at scan insertion.
+    // scan_in[29:20] and scan_out[29:20] are stitched at scan insertion.
 
     wire core_reset_n;
     wire test_enable = scan_en | test_mode;
@@ -314,7 +314,7 @@ module galium_gmp (
         .client_pi(client_pi[127:96])
     );
 
-    assign scan_out[28:20] = 9'd0;
+    assign scan_out[29:20] = 10'd0;
 
     // Frequency words
     loop_filter u_loop_filter (

@@ -1,0 +1,173 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.NOTPARALLEL:
+
+THREADS ?= 8
+BUILD ?= build
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIBERTY_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBERTY_SLOW := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+COMMON_RTL ?= $(sort $(wildcard rtl/common/*.v))
+PAIR_RTL ?= $(sort $(wildcard rtl/pair/*.v))
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.v))
+PAIR_PORTS ?= rtl/pair/client_pair.v
+
+PAIR := $(BUILD)/client_pair
+TOP := $(BUILD)/galium_gmp
+OUTLINE := $(BUILD)/outline.tcl
+
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS)
+LOAD := flow/load.tcl
+
+export BUILD THREADS
+
+# Stage timing
+# Each stage appends its wall time, so the log shows what a run cost.
+define timed
+	@mkdir -p $(dir $@)log
+	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(dir $@)log/times.txt
+endef
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a fresh
+# checkout with new file dates does not redo finished stages.
+define stamp
+	@mkdir -p $(@D)
+	@hash=$$( (echo $^; cat $^) | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo $$hash > $@; fi
+endef
+
+.PHONY: all synth-pair floorplan-pair place-pair views-pair synth-top floorplan-top place-top \
+	ci ci-flow check-flow-pair check-floorplan check-floorplan-top clean
+
+all: place-top
+
+# Outline
+# The partition's size, the top's band and the strip are solved together
+# from both synthesized netlists, so the partition's floorplan waits for the
+# top's synthesis too.
+$(BUILD)/stamp/outline: flow/outline.tcl flow/strip.tcl flow/client_pair.tcl flow/galium_gmp.tcl $(PAIR)/1_synth.v $(TOP)/1_synth.v
+	$(stamp)
+$(OUTLINE): $(BUILD)/stamp/outline
+	$(call timed,outline,$(OPENROAD) -log $(BUILD)/log/outline.log flow/outline.tcl)
+
+# Partition
+
+synth-pair: $(PAIR)/1_synth.v
+floorplan-pair: $(PAIR)/2_floorplan.odb
+place-pair: $(PAIR)/5_place.odb
+views-pair: $(PAIR)/views/client_pair.lef $(PAIR)/views/client_pair_slow.lib $(PAIR)/views/client_pair_typ.lib $(PAIR)/views/client_pair_fast.lib
+
+PAIR_SDC := flow/sdc/client_pair.func.sdc flow/sdc/client_pair.sdc
+PAIR_SETTINGS := flow/client_pair.tcl flow/strip.tcl $(LOAD)
+
+$(PAIR)/stamp/synth: flow/synth.tcl $(COMMON_RTL) $(PAIR_RTL)
+	$(stamp)
+$(PAIR)/1_synth.v: $(PAIR)/stamp/synth
+	$(call timed,synth,DESIGN=client_pair NETLIST=$@ REPORT_DIR=$(PAIR) VERILOG_FILES="$(COMMON_RTL) $(PAIR_RTL)" \
+	  CELL_LIBERTY=$(CELL_LIBERTY_SLOW) MACRO_LIBERTY=$(SRAM_LIBERTY_SLOW) CLOCK_PERIOD_PS=8695 \
+	  YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(PAIR)/log/1_synth.log -c flow/synth.tcl)
+
+$(PAIR)/stamp/floorplan: flow/floorplan_pair.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/1_synth.v $(OUTLINE)
+	$(stamp)
+$(PAIR)/2_floorplan.odb: $(PAIR)/stamp/floorplan
+	$(call timed,floorplan,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/2_floorplan.log flow/floorplan_pair.tcl)
+
+$(PAIR)/stamp/scan: flow/scan.tcl $(PAIR_SETTINGS) $(PAIR)/2_floorplan.odb
+	$(stamp)
+$(PAIR)/3_scan.odb: $(PAIR)/stamp/scan
+	$(call timed,scan,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/3_scan.log flow/scan.tcl)
+
+$(PAIR)/stamp/pdn: flow/pdn_pair.tcl $(PAIR_SETTINGS) $(PAIR)/3_scan.odb
+	$(stamp)
+$(PAIR)/4_pdn.odb: $(PAIR)/stamp/pdn
+	$(call timed,pdn,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/4_pdn.log flow/pdn_pair.tcl)
+
+$(PAIR)/stamp/global_place: flow/global_place.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/4_pdn.odb
+	$(stamp)
+$(PAIR)/5_1_global_place.odb: $(PAIR)/stamp/global_place
+	$(call timed,global_place,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/5_1_global_place.log flow/global_place.tcl)
+
+$(PAIR)/stamp/place: flow/detail_place.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/5_1_global_place.odb
+	$(stamp)
+$(PAIR)/5_place.odb: $(PAIR)/stamp/place
+	$(call timed,detail_place,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/5_place.log flow/detail_place.tcl)
+
+# Views are written one corner a session: with several corners loaded, every
+# view gets the slow clock-to-output.
+$(PAIR)/stamp/views: flow/views.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/5_place.odb
+	$(stamp)
+$(PAIR)/views/client_pair.lef: $(PAIR)/stamp/views
+	$(call timed,views_lef,LEVEL=client_pair CORNER=none $(OPENROAD) -log $(PAIR)/log/6_views_lef.log flow/views.tcl)
+$(PAIR)/views/client_pair_%.lib: $(PAIR)/stamp/views
+	$(call timed,views_$*,LEVEL=client_pair CORNER=$* $(OPENROAD) -log $(PAIR)/log/6_views_$*.log flow/views.tcl)
+
+# CI flow: the partition through global placement, then its checks
+ci-flow: check-flow-pair
+	LEVEL=client_pair DATABASE=$(PAIR)/5_1_global_place.odb $(OPENROAD) -log $(PAIR)/log/check_floorplan.log scripts/check_floorplan.tcl
+
+check-flow-pair: $(PAIR)/5_1_global_place.odb
+	LEVEL=client_pair DATABASE=$(PAIR)/5_1_global_place.odb $(OPENROAD) -log $(PAIR)/log/check_flow.log flow/checks.tcl
+
+# Top
+
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/5_place.odb
+
+TOP_SDC := flow/sdc/galium_gmp.func.sdc flow/sdc/galium_gmp.sdc
+TOP_SETTINGS := flow/galium_gmp.tcl flow/client_pair.tcl flow/strip.tcl $(LOAD)
+PAIR_VIEWS := $(PAIR)/views/client_pair.lef $(PAIR)/views/client_pair_slow.lib
+
+$(TOP)/stamp/synth: flow/synth.tcl $(COMMON_RTL) $(TOP_RTL) $(PAIR_PORTS)
+	$(stamp)
+$(TOP)/1_synth.v: $(TOP)/stamp/synth
+	$(call timed,synth,DESIGN=galium_gmp NETLIST=$@ REPORT_DIR=$(TOP) VERILOG_FILES="$(COMMON_RTL) $(TOP_RTL)" \
+	  BLACKBOX_FILES="$(PAIR_PORTS)" CELL_LIBERTY=$(CELL_LIBERTY_SLOW) MACRO_LIBERTY=$(SRAM_LIBERTY_SLOW) CLOCK_PERIOD_PS=8695 \
+	  YOSYS_MAX_THREADS=$(THREADS) yosys -q -l $(TOP)/log/1_synth.log -c flow/synth.tcl)
+
+$(TOP)/stamp/floorplan: flow/floorplan_top.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP)/1_synth.v $(PAIR_VIEWS) $(OUTLINE)
+	$(stamp)
+$(TOP)/2_floorplan.odb: $(TOP)/stamp/floorplan
+	$(call timed,floorplan,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/2_floorplan.log flow/floorplan_top.tcl)
+
+$(TOP)/stamp/scan: flow/scan.tcl $(TOP_SETTINGS) $(TOP)/2_floorplan.odb
+	$(stamp)
+$(TOP)/3_scan.odb: $(TOP)/stamp/scan
+	$(call timed,scan,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/3_scan.log flow/scan.tcl)
+
+$(TOP)/stamp/pdn: flow/pdn_top.tcl $(TOP_SETTINGS) $(TOP)/3_scan.odb
+	$(stamp)
+$(TOP)/4_pdn.odb: $(TOP)/stamp/pdn
+	$(call timed,pdn,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/4_pdn.log flow/pdn_top.tcl)
+
+$(TOP)/stamp/global_place: flow/global_place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP)/4_pdn.odb
+	$(stamp)
+$(TOP)/5_1_global_place.odb: $(TOP)/stamp/global_place
+	$(call timed,global_place,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/5_1_global_place.log flow/global_place.tcl)
+
+$(TOP)/stamp/place: flow/detail_place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP)/5_1_global_place.odb
+	$(stamp)
+$(TOP)/5_place.odb: $(TOP)/stamp/place
+	$(call timed,detail_place,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/5_place.log flow/detail_place.tcl)
+
+# Floorplan and scan targets
+# check-floorplan covers what CI builds: the partition through global
+# placement and the top's settings against its netlist. check-floorplan-top
+# takes both placed levels.
+check-floorplan: $(PAIR)/5_1_global_place.odb $(TOP)/1_synth.v $(OUTLINE)
+	LEVEL=client_pair DATABASE=$(PAIR)/5_1_global_place.odb $(OPENROAD) -log $(PAIR)/log/check_floorplan.log scripts/check_floorplan.tcl
+	LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/check_settings.log scripts/check_floorplan.tcl
+
+check-floorplan-top: $(PAIR)/5_place.odb $(TOP)/5_place.odb
+	LEVEL=client_pair DATABASE=$(PAIR)/5_place.odb $(OPENROAD) -log $(PAIR)/log/check_floorplan_placed.log scripts/check_floorplan.tcl
+	LEVEL=galium_gmp DATABASE=$(TOP)/5_place.odb $(OPENROAD) -log $(TOP)/log/check_floorplan.log scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(PAIR) $(TOP) $(OUTLINE) $(BUILD)/stamp/outline

@@ -1,0 +1,23 @@
+set design galium_gmp
+set block_views {client_pair}
+
+# Floorplan
+set core_utilization 0.58
+set partition_master client_pair
+set partition_names {u_pair0 u_pair1 u_pair2 u_pair3}
+set min_signal_layer Metal2
+set max_signal_layer TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+
+# Power grid
+set grid_width 2.2
+set grid_pitch 50.4
+set grid_layers {Metal1 TopMetal1 TopMetal2}
+
+# Scan
+set scan_chains {core_clk 9 apb_clk 1}
+set scan_chain_length 1000
+
+# Placement
+set place_density 0.65
