@@ -3,6 +3,7 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
+# The flow runs at 8 threads while the mutants take 4 cores beside it
 THREADS=${THREADS:-8}
 export THREADS
 mkdir -p build/ci
@@ -10,11 +11,12 @@ passed=0
 failed=0
 failures=""
 
-step() {
+report() {
     local name=$1
-    shift
+    local status=$2
     echo "=== $name"
-    if "$@" > "build/ci/$name.log" 2>&1; then
+    tail -n 15 "build/ci/$name.log"
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "ok   $name"
     else
@@ -22,24 +24,32 @@ step() {
         failures="$failures $name"
         echo "FAIL $name"
     fi
-    tail -n 15 "build/ci/$name.log"
 }
 
-# The verdict line of a sign-off run: OPEN and PARTIAL exit 0, FAIL and ERROR do not
-signoff_step() {
+step() {
     local name=$1
     shift
-    step "$name" signoff run "$@" -j "$THREADS"
+    local status=0
+    "$@" > "build/ci/$name.log" 2>&1 || status=$?
+    report "$name" "$status"
 }
 
+# Function checks of the top, mutants included, in the background
+signoff run signoff/galium_gmp.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function -j 4 \
+    > build/ci/signoff_top_function.log 2>&1 &
+top_function=$!
+
 step model_selftest python3 -m model.selftest
-signoff_step signoff_pair_function signoff/client_pair.toml --only lock,design,bench --out build/signoff/ci_pair_function
-signoff_step signoff_top_function signoff/galium_gmp.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
+step signoff_pair_function signoff run signoff/client_pair.toml --only lock,design,bench --out build/signoff/ci_pair_function -j 4
 step synth_top make synth-top
 step flow_pair make ci-flow
-signoff_step signoff_pair_early signoff/client_pair.toml --early build/client_pair/5_1_global_place.odb --out build/signoff/ci_pair_early
-signoff_step signoff_top_early signoff/galium_gmp.toml --early build/galium_gmp/1_synth.v --out build/signoff/ci_top_early
+step signoff_pair_early signoff run signoff/client_pair.toml --early build/client_pair/5_1_global_place.odb --out build/signoff/ci_pair_early -j 4
+step signoff_top_early signoff run signoff/galium_gmp.toml --early build/galium_gmp/1_synth.v --out build/signoff/ci_top_early -j 4
 step check_floorplan make check-floorplan
+
+status=0
+wait "$top_function" || status=$?
+report signoff_top_function "$status"
 
 echo
 if [ -n "$failures" ]; then
