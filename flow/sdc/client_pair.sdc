@@ -68,7 +68,7 @@ set_false_path -hold -from [get_ports tx_rst_n]
 # levels reach the other domain through two-flop synchronizers. A path into a
 # first stage is bounded by the source period, so a Gray code changes at most
 # one bit within any capture window.
-set sync_first_stages [get_cells *_sync.stage1*]
+set sync_first_stages [get_pins *_sync.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 set_max_delay $tx_period -ignore_clock_latency -from [get_clocks tx_clk] -to $sync_first_stages
@@ -79,8 +79,11 @@ set_false_path -hold -from [get_clocks tx_clk] -to $sync_first_stages
 # are loaded one source cycle before the request rises and stay still until
 # the acknowledge returns. An event slot entry is written before the write
 # pointer that qualifies it moves. Both are bounded by one destination period,
-# so the data settles before the request or pointer is seen.
-set held_registers [get_cells {*.held* *.u_event_slots.entry*}]
-set_max_delay $tx_period -ignore_clock_latency -from $held_registers -to [get_clocks tx_clk]
-set_max_delay $core_period -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
-set_false_path -hold -from $held_registers
+# so the data settles before the request or pointer is seen. Each bound names
+# the far clock alone, so a held register's own recirculation keeps its checks.
+set core_held [get_cells {*.u_freq_xfer.held* *.u_event_slots.entry*}]
+set tx_held [get_cells u_counter_xfer.held*]
+set_max_delay $tx_period -ignore_clock_latency -from $core_held -to [get_clocks tx_clk]
+set_false_path -hold -from $core_held -to [get_clocks tx_clk]
+set_max_delay $core_period -ignore_clock_latency -from $tx_held -to [get_clocks core_clk]
+set_false_path -hold -from $tx_held -to [get_clocks core_clk]

@@ -68,7 +68,7 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # Crossings, handshake levels
 # The APB request and response handshakes pass their levels through two-flop
 # synchronizers. A path into a first stage is bounded by the source period.
-set sync_first_stages [get_cells *_sync.stage1*]
+set sync_first_stages [get_pins *_sync.stage1*/D]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 set_max_delay $apb_period -ignore_clock_latency -from [get_clocks apb_clk] -to $sync_first_stages
@@ -77,8 +77,11 @@ set_false_path -hold -from [get_clocks apb_clk] -to $sync_first_stages
 # Crossings, held data
 # APB requests and register values wait in held registers that are loaded one
 # source cycle before the request rises and stay still until the acknowledge
-# returns. They are bounded by one destination period.
-set held_registers [get_cells *.held*]
-set_max_delay $core_period -ignore_clock_latency -from $held_registers -to [get_clocks core_clk]
-set_max_delay $apb_period -ignore_clock_latency -from $held_registers -to [get_clocks apb_clk]
-set_false_path -hold -from $held_registers
+# returns. They are bounded by one destination period. Each bound names the
+# far clock alone, so a held register's own recirculation keeps its checks.
+set apb_held [get_cells u_apb_regs.u_request_xfer.held*]
+set core_held [get_cells u_apb_regs.u_response_xfer.held*]
+set_max_delay $core_period -ignore_clock_latency -from $apb_held -to [get_clocks core_clk]
+set_false_path -hold -from $apb_held -to [get_clocks core_clk]
+set_max_delay $apb_period -ignore_clock_latency -from $core_held -to [get_clocks apb_clk]
+set_false_path -hold -from $core_held -to [get_clocks apb_clk]
