@@ -174,6 +174,8 @@ module galium_gmp_tb;
 
     function automatic bit is_exposed(int client, int key);
         realtime t;
+        if (sent_frames.exists(key) && sent_frames[key].may_vanish)
+            return 1'b1;
         if (!superblock_time.exists(key))
             return 1'b1;
         t = superblock_time[key];
@@ -520,6 +522,103 @@ module galium_gmp_tb;
         end
     end
 
+    // Phase-interpolator words
+    //
+    // client_pi is the upper half of the accumulator, so each step is the upper half of the
+    // frequency word, plus one when the lower halves carry. Over n steps the carries number
+    // floor(n * low / 2^16) or one more.
+    localparam logic [31:0] FREQ_DEFAULT = 32'd4294537799;
+    bit          pi_checking = 1'b0;
+    logic [31:0] pi_word[8];
+    logic [15:0] pi_last[8];
+    bit          pi_known[8] = '{default: 1'b0};
+    int          pi_steps[8];
+    int          pi_carries[8];
+    int          pi_wrong[8];
+
+    always @(negedge tx_clk) begin
+        logic [15:0] step;
+        for (int c = 0; c < 8; c++) begin
+            if (!tx_rst_n) begin
+                pi_known[c] = 1'b0;
+            end else begin
+                step = client_pi[16*c +: 16] - pi_last[c];
+                if (pi_checking && pi_known[c]) begin
+                    pi_steps[c]++;
+                    if (step == pi_word[c][31:16] + 16'd1)
+                        pi_carries[c]++;
+                    else if (step != pi_word[c][31:16])
+                        pi_wrong[c]++;
+                end
+                pi_last[c] = client_pi[16*c +: 16];
+                pi_known[c] = 1'b1;
+            end
+        end
+    end
+
+    task automatic measure_pi(int cycles);
+        for (int c = 0; c < 8; c++) begin
+            pi_steps[c] = 0;
+            pi_carries[c] = 0;
+            pi_wrong[c] = 0;
+        end
+        pi_checking = 1'b1;
+        repeat (cycles) @(negedge tx_clk);
+        pi_checking = 1'b0;
+    endtask
+
+    function automatic bit pi_matches(int client);
+        longint carries = longint'(pi_steps[client]) * pi_word[client][15:0] / 65536;
+        return pi_steps[client] > 0 && pi_wrong[client] == 0 && pi_carries[client] >= carries - 1 && pi_carries[client] <= carries + 2;
+    endfunction
+
+    function automatic void report_pi(int client, string what);
+        fail($sformatf("client %0d: client_pi does not follow %s %08h: %0d of %0d steps wrong, %0d carries",
+                       client, what, pi_word[client], pi_wrong[client], pi_steps[client], pi_carries[client]));
+    endfunction
+
+    // Before the first frequency word every accumulator runs at FREQ_DEFAULT
+    task automatic check_default_words();
+        repeat (16) @(negedge tx_clk);
+        for (int c = 0; c < 8; c++)
+            pi_word[c] = FREQ_DEFAULT;
+        measure_pi(64);
+        for (int c = 0; c < 8; c++)
+            if (!pi_matches(c))
+                report_pi(c, "FREQ_DEFAULT");
+    endtask
+
+    // Each client's accumulator against its FREQ register. A word that changes between the two
+    // reads may have arrived inside the window, so that client is measured again.
+    task automatic check_phase_words();
+        int          pending[$];
+        logic [31:0] first[8];
+        logic [31:0] second;
+        for (int c = 0; c < 8; c++)
+            pending.push_back(c);
+        for (int round = 0; round < 4 && pending.size() > 0; round++) begin
+            foreach (pending[i])
+                read_client(pending[i], 8'h04, first[pending[i]]);
+            wait_ns(1000.0);
+            foreach (pending[i])
+                pi_word[pending[i]] = first[pending[i]];
+            measure_pi(512);
+            for (int i = pending.size() - 1; i >= 0; i--) begin
+                int c = pending[i];
+                read_client(c, 8'h04, second);
+                if (second != first[c])
+                    continue;
+                if (first[c] == FREQ_DEFAULT)
+                    fail($sformatf("client %0d: FREQ still FREQ_DEFAULT", c));
+                if (!pi_matches(c))
+                    report_pi(c, "FREQ");
+                pending.delete(i);
+            end
+        end
+        foreach (pending[i])
+            fail($sformatf("client %0d: FREQ changed in every window", pending[i]));
+    endtask
+
     function automatic void check_symbol(int client, logic [9:0] symbol, int lane, realtime t);
         client_state cs = clients[client];
         logic [11:0] entry;
@@ -858,6 +957,7 @@ module galium_gmp_tb;
         core_rst_n = 1'b1;
         repeat (4) @(negedge tx_clk);
         checking = 1'b1;
+        check_default_words();
     endtask
 
     // Counters against the pins
@@ -872,6 +972,39 @@ module galium_gmp_tb;
             fail($sformatf("client %0d: PTP_RD corrected %0d, pins saw %0d", client, rd[15:0], clients[client].events_corrected));
         if (exact && rd[31:16] != clients[client].events_uncorrected[15:0])
             fail($sformatf("client %0d: PTP_RD uncorrected %0d, pins saw %0d", client, rd[31:16], clients[client].events_uncorrected));
+    endtask
+
+    // Once no event message is in flight, the registers agree exactly with the pins: every
+    // tagged message was corrected or its slot retired, and a slot is retired only for a
+    // message that never came out.
+    int vanished_seen[8] = '{default: 0};
+
+    task automatic check_counters_exact(int client, int underflows);
+        logic [31:0] wr;
+        logic [31:0] rd;
+        logic [31:0] rd_err;
+        int          vanished = 0;
+        foreach (sent_frames[key])
+            if ((key >> 16) == client && sent_frames[key].may_vanish && !sent_frames[key].received)
+                vanished++;
+        read_client(client, 8'h14, wr);
+        read_client(client, 8'h18, rd);
+        read_client(client, 8'h1C, rd_err);
+        $display("client %0d: PTP_WR %08h PTP_RD %08h RD_ERR %08h; pins saw %0d corrected, %0d uncorrected, %0d vanished",
+                 client, wr, rd, rd_err, clients[client].events_corrected, clients[client].events_uncorrected, vanished);
+        if (rd[15:0] != clients[client].events_corrected[15:0] || rd[31:16] != clients[client].events_uncorrected[15:0])
+            fail($sformatf("client %0d: PTP_RD %08h, pins saw %0d corrected and %0d uncorrected", client, rd,
+                           clients[client].events_corrected, clients[client].events_uncorrected));
+        if (rd_err[15:0] != vanished || rd_err[31:16] != underflows)
+            fail($sformatf("client %0d: RD_ERR %08h, expected %0d retired and %0d underflows", client, rd_err, vanished, underflows));
+        if (wr[15:0] != rd[15:0] + rd_err[15:0] || wr[31:16] != rd[31:16])
+            fail($sformatf("client %0d: PTP_WR %08h against PTP_RD %08h and RD_ERR %08h", client, wr, rd, rd_err));
+    endtask
+
+    task automatic quiesce_events(real ns);
+        for (int c = 0; c < 8; c++)
+            clients[c].event_percent = 0;
+        wait_ns(ns);
     endtask
 
     task automatic check_no_errors(int client);
@@ -1051,6 +1184,15 @@ module galium_gmp_tb;
             require_frames(c, fast ? 200 : 50);
         end
         check_frequency_words();
+        check_phase_words();
+        if (fast) begin
+            quiesce_events(15000.0);
+            for (int c = 0; c < 8; c++)
+                check_counters_exact(c, 0);
+            disable_clients();
+        end else begin
+            dry_spell();
+        end
         traffic_on = 1'b0;
         if (fast) begin
             $display("FIGURE odu_gbps %0.3f", beats_sent * 128.0 / (last_beat_time - first_beat_time + core_period));
@@ -1063,6 +1205,62 @@ module galium_gmp_tb;
         if (fast && lowest < 1250.0)
             fail($sformatf("lowest port rate %0.3f Mbaud", lowest));
         check_delivered($realtime - 40000.0);
+    endtask
+
+    // All clients disabled in mid-traffic and enabled again: no frame may start while they are
+    // flushed, and every event message written after that must come out corrected, which it
+    // cannot if a slot from before survived the flush.
+    task automatic disable_clients();
+        realtime t_off;
+        realtime t_on;
+        int      corrected_before[8];
+        for (int c = 0; c < 8; c++)
+            clients[c].event_percent = 40;
+        wait_ns(3000.0);
+        apb_write(12'h004, 32'h0000_0000);
+        t_off = $realtime;
+        for (int c = 0; c < 8; c++)
+            mark_disturbance(c, t_off, t_off + 7000.0, t_off + 22000.0);
+        no_start_from = '{1, 1, 1, 1, 1, 1, 1, 1};
+        no_start_after = t_off + 1000.0;
+        no_start_before = t_off + 8000.0;
+        wait_ns(3000.0);
+        apb_write(12'h004, 32'h0000_00FF);
+        t_on = $realtime;
+        for (int c = 0; c < 8; c++)
+            corrected_before[c] = clients[c].events_corrected;
+        wait_ns(32000.0);
+        for (int c = 0; c < 8; c++) begin
+            if (clients[c].events_corrected == corrected_before[c])
+                fail($sformatf("client %0d: no corrected message after it was enabled again", c));
+            if (clients[c].last_good_start() < t_on + 5000.0)
+                fail($sformatf("client %0d: no good frame after it was enabled again", c));
+        end
+    endtask
+
+    // Every buffer runs dry once and refills with a Sync at the start of its first superblock.
+    // The read side hunts for a comma past that message, so its slot must be retired.
+    task automatic dry_spell();
+        realtime t_start;
+        logic [31:0] sb;
+        for (int c = 0; c < 8; c++)
+            clients[c].event_percent = 40;
+        t_start = $realtime;
+        for (int c = 0; c < 8; c++)
+            clients[c].schedule_dry_spell(30);
+        wait_ns(40000.0);
+        quiesce_events(15000.0);
+        for (int c = 0; c < 8; c++) begin
+            check_counters_exact(c, 1);
+            read_client(c, 8'h10, sb);
+            if (sb != 32'h0001_0000)
+                fail($sformatf("client %0d: SB %08h, expected one delineation loss", c, sb));
+            read_client(c, 8'h0C, sb);
+            if (sb != 0)
+                fail($sformatf("client %0d: DROP %08h", c, sb));
+            if (clients[c].last_good_start() < t_start + 30000.0)
+                fail($sformatf("client %0d: no good frame after its buffer refilled", c));
+        end
     endtask
 
     task automatic test_core_reset();

@@ -199,6 +199,7 @@ package galium_gmp_tb_pkg;
         bit  any_preamble;
         bit  after_burst;
         bit  received;
+        bit  may_vanish;
         int  correction_offset;
         int  checksum_offset;
         string kind = "";
@@ -310,6 +311,10 @@ package galium_gmp_tb_pkg;
         longint       event_marks[$];
         int           bad_fcs_sent = 0;
         int           fragments_sent = 0;
+        int           gfp_frames = 0;
+        int           bad_header_from = -1;
+        int           bad_header_count = 0;
+        bit           force_sync = 1'b0;
 
         // GMP mapping
         int  row = 1;
@@ -431,7 +436,7 @@ package galium_gmp_tb_pkg;
             record.data.push_back(value[7:0]);
         endfunction
 
-        function void push_header(frame_record record, bit multicast);
+        function void push_header(frame_record record, bit multicast, int tags = -1);
             if (multicast) begin
                 record.data = '{8'h01, 8'h1B, 8'h19, 8'h00, 8'h00, 8'h00};
             end else begin
@@ -442,10 +447,12 @@ package galium_gmp_tb_pkg;
             record.data.push_back(8'h4D);
             record.data.push_back(client[7:0]);
             push16(record, seq);
-            record.tags = pick(tag_max + 1);
+            record.tags = (tags < 0) ? pick(tag_max + 1) : tags;
+
+            // Some tag control fields look like a TPID, which only the place of a field tells apart
             repeat (record.tags) begin
                 push16(record, pick(2) ? 16'h8100 : 16'h88A8);
-                push16(record, pick(4096));
+                push16(record, (pick(4) == 0) ? (pick(2) ? 16'h8100 : 16'h88A8) : pick(4096));
             end
         endfunction
 
@@ -548,6 +555,24 @@ package galium_gmp_tb_pkg;
             in_burst = event_burst > 0;
             while (event_marks.size() > 0 && event_marks[0] < char_count - 1600)
                 void'(event_marks.pop_front());
+
+            // A Sync with two tags, 80 characters from /S/ to the next comma, right at a superblock start
+            if (force_sync) begin
+                force_sync = 1'b0;
+                record.seq = seq;
+                record.after_burst = burst_done;
+                record.kind = "Sync over Ethernet at a superblock start";
+                record.is_event = 1'b1;
+                record.may_vanish = 1'b1;
+                event_marks.push_back(char_count);
+                push_header(record, 1'b1, 2);
+                push16(record, 16'h88F7);
+                push_ptp(record, 0, 1'b1);
+                finish_record(record, 1'b0);
+                push_frame(record);
+                seq++;
+                return;
+            end
             push_idles(in_burst ? 5 : 5 + pick(8));
             record.seq = seq;
             record.short_preamble = pick(100) < short_percent;
@@ -708,6 +733,9 @@ package galium_gmp_tb_pkg;
             payload[70] = crc[7:0];
             crc = crc16_byte(crc16_byte(16'h0, 8'h00), 8'd71);
             header = {16'd71, crc} ^ CORE_XOR;
+            if (gfp_frames >= bad_header_from && gfp_frames < bad_header_from + bad_header_count)
+                header ^= 32'h0001_0000;
+            gfp_frames++;
             for (int i = 3; i >= 0; i--)
                 stream.push_back(header[8*i +: 8]);
             for (int i = 0; i < 71; i++)
@@ -718,6 +746,20 @@ package galium_gmp_tb_pkg;
             if (stream.size() == 0)
                 build_gfp_frame();
             return stream.pop_front();
+        endfunction
+
+        // Idles up to a superblock boundary, with the core headers of the last frames before it
+        // spoiled, then a Sync at the start of the next superblock. Delineation is lost for the
+        // spoiled frames, the buffer runs dry, and the read side restarts on that superblock.
+        function void schedule_dry_spell(int spoiled);
+            int queued = chars.size();
+            int total = queued + 64 * (spoiled + 4);
+            total = (total + 63) / 64 * 64;
+            push_idles((total - queued) / 2);
+            bad_header_from = gfp_frames + total / 64 - 1 - spoiled;
+            bad_header_count = spoiled;
+            force_sync = 1'b1;
+            generate_traffic();
         endfunction
 
         function realtime last_good_start();
