@@ -776,10 +776,12 @@ below pass on the RTL under the sign-off tool's bench check.
        term's reach of the client's rate, ``FIGURE odu_gbps`` (at least 14.7)
        and ``FIGURE client_mbaud`` (the lowest port rate over 20,500
        ``tx_clk`` cycles, at least 1,250)
-     - pass, 14.719 Gb/s and 1,250.006 Mbaud, 300 messages corrected
+     - pass, 14.719 Gb/s and 1,250.006 Mbaud
    * - slow_clients
-     - as workload with clients at -100 ppm
-     - pass, 98 messages corrected
+     - as workload with clients at -100 ppm, then a dry spell that runs every
+       buffer empty once, restarts it on the next superblock and retires one
+       slot, with the PTP and error counters compared exactly with the pins
+     - pass
    * - core_reset, tx_reset, apb_reset
      - each reset alone in mid-traffic, with an access in the first cycle after
        it ends, register reset values and PSLVERR rules
@@ -805,6 +807,21 @@ below pass on the RTL under the sign-off tool's bench check.
        field
      - pass, 123 messages corrected
 
-Besides the testbench, a scan shift simulation through every chain and a
-short four-state simulation, in which no control output may be unknown after
-reset, are planned.
+Every run also checks the first phase-interpolator steps of all clients
+against the default frequency word, and workload and slow_clients compare
+each client's phase steps with its FREQ register. The workload ends with all
+clients disabled and enabled again in mid-traffic.
+
+The sign-off tool's mutation check draws 30 mutants over all modules and 20
+more in control logic. The testbench catches 26 of 30 and 18 of 20 (bars 26
+and 14). Of the six survivors, two change only what test mode and scan enable
+do, one (a synchronizer stage left without reset) changes nothing we could
+find at the pins, one needs two frequency words while a transfer is stalled
+by a tx_clk reset of over two frame periods, one needs a frame with a bad
+preamble octet, and one was not analysed.
+
+Besides the testbench, ``scripts/four_state.sh`` runs a short four-state
+simulation in Icarus with the kit's cell models, in which no control output
+(``client_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be
+unknown after reset, and ``scripts/scan_shift.sh`` shifts a pseudo-random
+pattern through every chain of the partition's gate-level netlist.
