@@ -157,6 +157,7 @@ module galium_gmp_tb;
     int      pattern_index = 0;
     int      override_tribs[$];
     bit      traffic_on = 1'b0;
+    int      sof_count[8] = '{default: 0};
     longint  beats_sent = 0;
     realtime first_beat_time = 0.0;
     realtime last_beat_time = 0.0;
@@ -471,6 +472,8 @@ module galium_gmp_tb;
                 odu_sor <= sor;
                 odu_sof <= sof;
                 odu_data <= data;
+                if (sof)
+                    sof_count[trib]++;
                 monitor_beat(trib, data, sor, sof, t);
                 count_beat(t);
             end
@@ -535,14 +538,31 @@ module galium_gmp_tb;
     int          pi_steps[8];
     int          pi_carries[8];
     int          pi_wrong[8];
+    int          pi_fresh[8] = '{default: 0};
 
+    // client_valid is the carry of the addition that made client_pi, so it is high when
+    // client_pi wraps and low otherwise. An unchanged client_pi means no addition (the reset
+    // state) or a whole turn, and the default word in use after a tx reset makes no whole turn.
     always @(negedge tx_clk) begin
         logic [15:0] step;
+        logic [15:0] pi_now;
         for (int c = 0; c < 8; c++) begin
             if (!tx_rst_n) begin
                 pi_known[c] = 1'b0;
+                pi_fresh[c] = 0;
             end else begin
-                step = client_pi[16*c +: 16] - pi_last[c];
+                pi_now = client_pi[16*c +: 16];
+                step = pi_now - pi_last[c];
+                if (checking && pi_known[c]) begin
+                    if (pi_now != pi_last[c] && client_valid[c] != (pi_now < pi_last[c]))
+                        fail($sformatf("client %0d: client_valid %0d as client_pi steps from %04h to %04h",
+                                       c, client_valid[c], pi_last[c], pi_now));
+                    if (pi_now == pi_last[c] && pi_fresh[c] < 64 && client_valid[c])
+                        fail($sformatf("client %0d: client_valid high with client_pi held at %04h, %0d cycles after tx reset",
+                                       c, pi_now, pi_fresh[c]));
+                end
+                if (pi_fresh[c] < 64)
+                    pi_fresh[c]++;
                 if (pi_checking && pi_known[c]) begin
                     pi_steps[c]++;
                     if (step == pi_word[c][31:16] + 16'd1)
@@ -590,11 +610,11 @@ module galium_gmp_tb;
 
     // Each client's accumulator against its FREQ register. A word that changes between the two
     // reads may have arrived inside the window, so that client is measured again.
-    task automatic check_phase_words();
+    task automatic check_phase_words(int count = 8);
         int          pending[$];
         logic [31:0] first[8];
         logic [31:0] second;
-        for (int c = 0; c < 8; c++)
+        for (int c = 0; c < count; c++)
             pending.push_back(c);
         for (int round = 0; round < 4 && pending.size() > 0; round++) begin
             foreach (pending[i])
@@ -682,7 +702,9 @@ module galium_gmp_tb;
         if (k && value == K_COMMA) begin
             if (lane != 0 && !disturbed(client))
                 fail($sformatf("client %0d: comma on an odd character", client));
-            if (cs.out_in_frame && !junk_allowed(client))
+            if (cs.out_in_frame && cut_expected[client])
+                check_cut_frame(client);
+            else if (cs.out_in_frame && !junk_allowed(client))
                 fail($sformatf("client %0d: frame cut by an idle", client));
             cs.out_in_frame = 1'b0;
             cs.out_idle_next = 1'b1;
@@ -739,6 +761,35 @@ module galium_gmp_tb;
             return;
         if (!junk_allowed(client))
             fail($sformatf("client %0d: %s%02h between frames", client, k ? "K" : "D", value));
+    endfunction
+
+    // A frame that the buffer ran dry in must end in idles right after its last stored byte
+    bit cut_expected[8] = '{default: 1'b0};
+    int cuts_seen[8] = '{default: 0};
+
+    function automatic void check_cut_frame(int client);
+        client_state cs = clients[client];
+        frame_record expected;
+        int key;
+        cut_expected[client] = 1'b0;
+        key = frame_key_of(client, cs.out_bytes);
+        if (key < 0 || !sent_frames.exists(key)) begin
+            fail($sformatf("client %0d: frame cut by the dry buffer (%0d bytes) is not a frame sent", client, cs.out_bytes.size()));
+            return;
+        end
+        expected = sent_frames[key];
+        if (cs.out_bytes.size() >= expected.data.size()) begin
+            fail($sformatf("client %0d: frame %0d came out whole where the buffer ran dry", client, key & 16'hFFFF));
+            return;
+        end
+        foreach (cs.out_bytes[i]) begin
+            if (cs.out_bytes[i] != expected.data[i]) begin
+                fail($sformatf("client %0d: frame %0d cut by the dry buffer has byte %0d = %02h, sent %02h (%0d bytes out)",
+                               client, key & 16'hFFFF, i, cs.out_bytes[i], expected.data[i], cs.out_bytes.size()));
+                return;
+            end
+        end
+        cuts_seen[client]++;
     endfunction
 
     function automatic void finish_frame(int client);
@@ -1156,6 +1207,7 @@ module galium_gmp_tb;
             clients[c].ppm = fast ? 100.0 : -100.0;
             clients[c].event_percent = 40;
             clients[c].tag_max = 2;
+            clients[c].lookalike_percent = 15;
         end
         set_pattern("eight");
         start_traffic(fast ? 90000.0 : 85000.0);
@@ -1210,6 +1262,10 @@ module galium_gmp_tb;
     // All clients disabled in mid-traffic and enabled again: no frame may start while they are
     // flushed, and every event message written after that must come out corrected, which it
     // cannot if a slot from before survived the flush.
+    //
+    // We do it twice. The second time the read side has passed about 25 superblocks since
+    // the first restart, half the count range away from the superblocks written after the
+    // second, so a slot compared against a frame from before the flush would look passed.
     task automatic disable_clients();
         realtime t_off;
         realtime t_on;
@@ -1217,16 +1273,20 @@ module galium_gmp_tb;
         for (int c = 0; c < 8; c++)
             clients[c].event_percent = 40;
         wait_ns(3000.0);
-        apb_write(12'h004, 32'h0000_0000);
-        t_off = $realtime;
-        for (int c = 0; c < 8; c++)
-            mark_disturbance(c, t_off, t_off + 7000.0, t_off + 22000.0);
-        no_start_from = '{1, 1, 1, 1, 1, 1, 1, 1};
-        no_start_after = t_off + 1000.0;
-        no_start_before = t_off + 8000.0;
-        wait_ns(3000.0);
-        apb_write(12'h004, 32'h0000_00FF);
-        t_on = $realtime;
+        for (int round = 0; round < 2; round++) begin
+            apb_write(12'h004, 32'h0000_0000);
+            t_off = $realtime;
+            for (int c = 0; c < 8; c++)
+                mark_disturbance(c, t_off, t_off + 7000.0, t_off + 22000.0);
+            no_start_from = '{1, 1, 1, 1, 1, 1, 1, 1};
+            no_start_after = t_off + 1000.0;
+            no_start_before = t_off + 8000.0;
+            wait_ns(3000.0);
+            apb_write(12'h004, 32'h0000_00FF);
+            t_on = $realtime;
+            if (round == 0)
+                wait_ns(22000.0);
+        end
         for (int c = 0; c < 8; c++)
             corrected_before[c] = clients[c].events_corrected;
         wait_ns(32000.0);
@@ -1246,8 +1306,10 @@ module galium_gmp_tb;
         for (int c = 0; c < 8; c++)
             clients[c].event_percent = 40;
         t_start = $realtime;
-        for (int c = 0; c < 8; c++)
-            clients[c].schedule_dry_spell(30);
+        for (int c = 0; c < 8; c++) begin
+            clients[c].schedule_dry_spell(30, 1'b1);
+            cut_expected[c] = 1'b1;
+        end
         wait_ns(40000.0);
         quiesce_events(15000.0);
         for (int c = 0; c < 8; c++) begin
@@ -1260,6 +1322,8 @@ module galium_gmp_tb;
                 fail($sformatf("client %0d: DROP %08h", c, sb));
             if (clients[c].last_good_start() < t_start + 30000.0)
                 fail($sformatf("client %0d: no good frame after its buffer refilled", c));
+            if (cuts_seen[c] != 1)
+                fail($sformatf("client %0d: %0d frames cut by the dry buffer, expected one", c, cuts_seen[c]));
         end
     endtask
 
@@ -1395,6 +1459,58 @@ module galium_gmp_tb;
             check_no_errors(c);
         end
         check_delivered($realtime - 40000.0);
+        fill_buffers();
+    endtask
+
+    // A slow frequency word for one frame raises the fill of every client by (1 - scale)
+    // x 65 superblocks. At 0.83 of LF_SCALE that is 11, from about 15 to 26, and the
+    // buffer holds 30, so nothing may be dropped. Another frame at 0.75 of it overflows
+    // the buffer by more than ten superblocks. Each one lost is counted once, so the count
+    // cannot exceed the 65 superblocks that a client sends in a frame.
+    task automatic wait_frame_start(int client);
+        int n = sof_count[client];
+        while (sof_count[client] == n)
+            @(negedge core_clk);
+    endtask
+
+    task automatic slow_frame(logic [31:0] scale);
+        wait_frame_start(0);
+        apb_write(12'h008, scale);
+        wait_frame_start(0);
+        apb_write(12'h008, 32'd421395178);
+        wait_frame_start(0);
+        wait_ns(5000.0);
+    endtask
+
+    task automatic fill_buffers();
+        logic [31:0] drop_before[4];
+        int          sent_before[4];
+        realtime     t_over;
+        int          dropped;
+        for (int c = 0; c < 4; c++)
+            read_client(c, 8'h0C, drop_before[c]);
+        slow_frame(32'd349757998);
+        for (int c = 0; c < 4; c++) begin
+            read_client(c, 8'h0C, value);
+            if (value != drop_before[c])
+                fail($sformatf("client %0d: DROP %08h after a fill below 30 superblocks, was %08h", c, value, drop_before[c]));
+        end
+
+        t_over = $realtime;
+        for (int c = 0; c < 4; c++) begin
+            mark_disturbance(c, t_over, t_over + 110000.0, t_over + 130000.0);
+            sent_before[c] = clients[c].gfp_frames;
+        end
+        slow_frame(32'd316046384);
+        for (int c = 0; c < 4; c++) begin
+            read_client(c, 8'h0C, value);
+            dropped = value[31:16] - drop_before[c][31:16];
+            $display("client %0d: %0d superblocks dropped over a full buffer, %0d sent", c, dropped, clients[c].gfp_frames - sent_before[c]);
+            if (dropped == 0)
+                fail($sformatf("client %0d: no superblock dropped over a full buffer", c));
+            if (dropped > 65)
+                fail($sformatf("client %0d: %0d superblocks counted as dropped in one frame", c, dropped));
+        end
     endtask
 
     task automatic test_jc_errors();
@@ -1512,6 +1628,9 @@ module galium_gmp_tb;
         $display("idle cycles before field bytes %b (lane 1 starts) %b (lane 0 starts)", gap_positions[15:8], gap_positions[7:0]);
         if (gap_positions != 16'hAA54)
             fail("idle cycles did not fall at every place inside a correction field");
+
+        // Words far from the port rate exercise every bit of the frequency word
+        check_phase_words(4);
         check_delivered($realtime - 40000.0);
     endtask
 
@@ -1560,7 +1679,7 @@ module galium_gmp_tb;
             clients[c] = new(c);
         if (test_name == "slow_clients" || test_name == "ptp_mix")
             tx_period = 15.9968;
-        watchdog_ns = (test_name == "ptp_model") ? 800000.0 : 520000.0;
+        watchdog_ns = (test_name == "ptp_model") ? 800000.0 : 600000.0;
         clients_seed();
         client_state::core_period_ns = core_period;
         clocks_on = 1'b1;

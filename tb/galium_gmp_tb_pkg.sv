@@ -300,6 +300,8 @@ package galium_gmp_tb_pkg;
         int  bad_fcs_percent = 0;
         int  event_burst = 0;
         bit  burst_done = 1'b0;
+        int  lookalike_percent = 0;
+        bit  short_gap = 1'b0;
 
         // Character and stream generation
         bit [8:0]     chars[$];
@@ -541,6 +543,36 @@ package galium_gmp_tb_pkg;
                 record.data.push_back(fcs[8*i +: 8]);
         endfunction
 
+        // Frames that are not event messages, although a TPID or the PTP EtherType
+        // shows up in them at a place where only a tag or the EtherType may be in another
+        // frame. They must pass unchanged and take no event slot. Half of them lose a
+        // preamble octet, which moves their fields to the other word lanes.
+        function void push_lookalike(frame_record record);
+            record.short_preamble = pick(2);
+            push_header(record, 1'b0, 0);
+            if (pick(2)) begin
+                record.kind = "untagged, with a TPID and the PTP EtherType after its own EtherType";
+                push16(record, 16'h88B5);
+                push16(record, 16'h8100);
+                push16(record, 16'h88F7);
+                record.data.push_back(8'h00);
+                record.data.push_back(8'h02);
+                push16(record, 16'h88F7);
+                record.data.push_back(8'h00);
+            end else begin
+                record.kind = "one tag whose control field and payload look like a TPID";
+                record.tags = 1;
+                push16(record, 16'h8100);
+                push16(record, 16'h8100);
+                push16(record, 16'h88B5);
+                push16(record, 16'h8100);
+                push16(record, 16'h88F7);
+                record.data.push_back(8'h00);
+            end
+            repeat (46 + pick(40))
+                record.data.push_back(pick(256));
+        endfunction
+
         // One frame and its idle gap
         function void generate_traffic();
             frame_record record = new;
@@ -573,7 +605,12 @@ package galium_gmp_tb_pkg;
                 seq++;
                 return;
             end
-            push_idles(in_burst ? 5 : 5 + pick(8));
+            if (short_gap) begin
+                short_gap = 1'b0;
+                push_idles(2);
+            end else begin
+                push_idles(in_burst ? 5 : 5 + pick(8));
+            end
             record.seq = seq;
             record.short_preamble = pick(100) < short_percent;
             record.after_burst = burst_done;
@@ -631,6 +668,8 @@ package galium_gmp_tb_pkg;
                         push_ptp(record, 0, 1'b0);
                     end
                 endcase
+            end else if (lookalike_percent > 0 && pick(100) < lookalike_percent) begin
+                push_lookalike(record);
             end else begin
                 record.kind = "ordinary";
                 push_header(record, 1'b0);
@@ -751,15 +790,38 @@ package galium_gmp_tb_pkg;
         // Idles up to a superblock boundary, with the core headers of the last frames before it
         // spoiled, then a Sync at the start of the next superblock. Delineation is lost for the
         // spoiled frames, the buffer runs dry, and the read side restarts on that superblock.
-        function void schedule_dry_spell(int spoiled);
+        //
+        // With cut set, a long frame runs into the spoiled frames, so the last superblock
+        // stored ends inside it and the buffer runs dry in mid-frame. After the Sync the
+        // gap is two idles, so the block of the first comma also holds the next /S/.
+        function void schedule_dry_spell(int spoiled, bit cut = 1'b0);
             int queued = chars.size();
-            int total = queued + 64 * (spoiled + 4);
+            int total;
+            int middle;
+            int first_bad;
+            if (cut) begin
+                frame_record record = new;
+                push_idles(6);
+                record.seq = seq;
+                record.kind = "ordinary, cut by a dry buffer";
+                push_header(record, 1'b0, 0);
+                push16(record, 16'h88B5);
+                repeat (300)
+                    record.data.push_back(pick(256));
+                finish_record(record, 1'b0);
+                middle = chars.size() + 160;
+                push_frame(record);
+                seq++;
+            end
+            total = chars.size() + 64 * (spoiled + 4);
             total = (total + 63) / 64 * 64;
-            push_idles((total - queued) / 2);
-            bad_header_from = gfp_frames + total / 64 - 1 - spoiled;
-            bad_header_count = spoiled;
+            push_idles((total - chars.size()) / 2);
+            first_bad = cut ? middle / 64 : total / 64 - 1 - spoiled;
+            bad_header_from = gfp_frames + first_bad;
+            bad_header_count = total / 64 - 1 - first_bad;
             force_sync = 1'b1;
             generate_traffic();
+            short_gap = cut;
         endfunction
 
         function realtime last_good_start();
