@@ -40,8 +40,9 @@ define stamp
 	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo $$hash > $@; fi
 endef
 
-.PHONY: all synth-pair floorplan-pair place-pair views-pair synth-top floorplan-top place-top \
-	ci ci-flow check-flow-pair check-floorplan check-floorplan-top clean
+.PHONY: all synth-pair floorplan-pair place-pair stitch-pair cts-pair global-route-pair route-pair final-pair \
+	gds-pair views-pair synth-top floorplan-top place-top stitch-top cts-top global-route-top route-top final-top \
+	gds-top ci ci-flow check-flow-pair check-floorplan check-floorplan-top clean
 
 all: place-top
 
@@ -59,6 +60,12 @@ $(OUTLINE): $(BUILD)/stamp/outline
 synth-pair: $(PAIR)/1_synth.v
 floorplan-pair: $(PAIR)/2_floorplan.odb
 place-pair: $(PAIR)/5_place.odb
+stitch-pair: $(PAIR)/5_2_stitch.odb
+cts-pair: $(PAIR)/6_1_cts.odb
+global-route-pair: $(PAIR)/6_2_global_route.odb
+route-pair: $(PAIR)/6_3_route.odb
+final-pair: $(PAIR)/6_final.odb
+gds-pair: $(PAIR)/6_final.gds
 views-pair: $(PAIR)/views/client_pair.lef $(PAIR)/views/client_pair_slow.lib $(PAIR)/views/client_pair_typ.lib $(PAIR)/views/client_pair_fast.lib
 
 PAIR_SDC := flow/sdc/client_pair.func.sdc flow/sdc/client_pair.sdc
@@ -96,9 +103,49 @@ $(PAIR)/stamp/place: flow/detail_place.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/
 $(PAIR)/5_place.odb: $(PAIR)/stamp/place
 	$(call timed,detail_place,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/5_place.log flow/detail_place.tcl)
 
+$(PAIR)/stamp/stitch: flow/stitch.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/5_place.odb
+	$(stamp)
+$(PAIR)/5_2_stitch.odb: $(PAIR)/stamp/stitch
+	$(call timed,stitch,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/5_2_stitch.log flow/stitch.tcl)
+
+# From the tree on, slow and fast corners are loaded together.
+PAIR_CORNERS := $(PAIR_SETTINGS) $(PAIR_SDC) flow/corners.tcl
+
+$(PAIR)/stamp/cts: flow/cts.tcl $(PAIR_CORNERS) $(PAIR)/5_2_stitch.odb
+	$(stamp)
+$(PAIR)/6_1_cts.odb: $(PAIR)/stamp/cts
+	$(call timed,cts,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/6_1_cts.log flow/cts.tcl)
+
+$(PAIR)/stamp/global_route: flow/global_route.tcl $(PAIR_CORNERS) $(PAIR)/6_1_cts.odb
+	$(stamp)
+$(PAIR)/6_2_global_route.odb: $(PAIR)/stamp/global_route
+	$(call timed,global_route,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/6_2_global_route.log flow/global_route.tcl)
+
+$(PAIR)/stamp/route: flow/detail_route.tcl $(PAIR_CORNERS) $(PAIR)/6_2_global_route.odb
+	$(stamp)
+$(PAIR)/6_3_route.odb: $(PAIR)/stamp/route
+	$(call timed,detail_route,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/6_3_route.log flow/detail_route.tcl)
+
+$(PAIR)/stamp/final: flow/final.tcl $(PAIR_CORNERS) $(PAIR)/6_3_route.odb
+	$(stamp)
+$(PAIR)/6_final.odb $(PAIR)/6_final.def: $(PAIR)/stamp/final
+	$(call timed,final,LEVEL=client_pair $(OPENROAD) -log $(PAIR)/log/6_final.log flow/final.tcl)
+
+# GDS
+# KLayout reads the DEF with the kit's LEFs and layer map, and takes each
+# cell's layout from the kit's GDS.
+$(PAIR)/stamp/gds: flow/stream.py $(PAIR)/6_final.def
+	$(stamp)
+$(PAIR)/6_final.gds: $(PAIR)/stamp/gds
+	$(call timed,gds,$(PYTHON_EXE) flow/stream.py --def $(PAIR)/6_final.def --top client_pair --out $@ \
+	  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(PAIR)/log/6_gds.log)
+
 # Views are written one corner a session: with several corners loaded, every
 # view gets the slow clock-to-output.
-$(PAIR)/stamp/views: flow/views.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/5_place.odb
+$(PAIR)/stamp/views: flow/views.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(PAIR)/6_final.odb
 	$(stamp)
 $(PAIR)/views/client_pair.lef: $(PAIR)/stamp/views
 	$(call timed,views_lef,LEVEL=client_pair CORNER=none $(OPENROAD) -log $(PAIR)/log/6_views_lef.log flow/views.tcl)
@@ -117,6 +164,12 @@ check-flow-pair: $(PAIR)/5_1_global_place.odb
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/5_place.odb
+stitch-top: $(TOP)/5_2_stitch.odb
+cts-top: $(TOP)/6_1_cts.odb
+global-route-top: $(TOP)/6_2_global_route.odb
+route-top: $(TOP)/6_3_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 
 TOP_SDC := flow/sdc/galium_gmp.func.sdc flow/sdc/galium_gmp.sdc
 TOP_SETTINGS := flow/galium_gmp.tcl flow/client_pair.tcl flow/strip.tcl $(LOAD)
@@ -153,6 +206,45 @@ $(TOP)/stamp/place: flow/detail_place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP)/5_1_
 	$(stamp)
 $(TOP)/5_place.odb: $(TOP)/stamp/place
 	$(call timed,detail_place,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/5_place.log flow/detail_place.tcl)
+
+$(TOP)/stamp/stitch: flow/stitch.tcl $(TOP_SETTINGS) $(TOP_SDC) $(PAIR_VIEWS) $(TOP)/5_place.odb
+	$(stamp)
+$(TOP)/5_2_stitch.odb: $(TOP)/stamp/stitch
+	$(call timed,stitch,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/5_2_stitch.log flow/stitch.tcl)
+
+# The partitions' fast view joins the slow one from the tree on.
+TOP_CORNERS := $(TOP_SETTINGS) $(TOP_SDC) flow/corners.tcl $(PAIR_VIEWS) $(PAIR)/views/client_pair_fast.lib
+
+$(TOP)/stamp/cts: flow/cts_top.tcl $(TOP_CORNERS) $(TOP)/5_2_stitch.odb
+	$(stamp)
+$(TOP)/6_1_cts.odb: $(TOP)/stamp/cts
+	$(call timed,cts,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_1_cts.log flow/cts_top.tcl)
+
+$(TOP)/stamp/global_route: flow/global_route.tcl $(TOP_CORNERS) $(TOP)/6_1_cts.odb
+	$(stamp)
+$(TOP)/6_2_global_route.odb: $(TOP)/stamp/global_route
+	$(call timed,global_route,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_2_global_route.log flow/global_route.tcl)
+
+$(TOP)/stamp/route: flow/detail_route.tcl $(TOP_CORNERS) $(TOP)/6_2_global_route.odb
+	$(stamp)
+$(TOP)/6_3_route.odb: $(TOP)/stamp/route
+	$(call timed,detail_route,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_3_route.log flow/detail_route.tcl)
+
+$(TOP)/stamp/final: flow/final.tcl $(TOP_CORNERS) $(TOP)/6_3_route.odb
+	$(stamp)
+$(TOP)/6_final.odb $(TOP)/6_final.def: $(TOP)/stamp/final
+	$(call timed,final,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_final.log flow/final.tcl)
+
+# Each partition's layout comes from its own GDS.
+$(TOP)/stamp/gds: flow/stream.py $(TOP)/6_final.def $(PAIR)/views/client_pair.lef $(PAIR)/6_final.gds
+	$(stamp)
+$(TOP)/6_final.gds: $(TOP)/stamp/gds
+	$(call timed,gds,$(PYTHON_EXE) flow/stream.py --def $(TOP)/6_final.def --top galium_gmp --out $@ \
+	  --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(PAIR)/views/client_pair.lef \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
+	  --block-gds $(PAIR)/6_final.gds \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(TOP)/log/6_gds.log)
 
 # Floorplan and scan targets
 # check-floorplan covers what CI builds: the partition through global

@@ -48,6 +48,14 @@ foreach name $partition_names {
 }
 cut_rows -halo_width_x [expr {$strip_channel / 2}] -halo_width_y 0
 
+# South margin
+# The margin holds the tx_clk trunk and the client output buffers. Logic
+# that the placer spread into it lay 750 um from the rest of its cone, with
+# its wires running round a partition, so a soft blockage keeps the placer
+# out and leaves the rows to the tree and the repairs.
+set margin [odb::dbBlockage_create $block 0 0 [expr {round($width * $dbu)}] [expr {round($strip_south_margin * $dbu)}]]
+$margin setSoft
+
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Pins

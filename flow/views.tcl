@@ -8,17 +8,21 @@ file mkdir $views_dir
 # Abstract
 if {$corner eq "none"} {
     read_views
-    read_db [file join $build_dir 5_place.odb]
+    read_db [file join $build_dir 6_final.odb]
     write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
     exit
 }
 
 # Timing model of one corner
+# The routed partition's tree is counted into every arc, so the model takes
+# the final stage's extracted parasitics and propagated clocks.
 read_views $corner
-read_db [file join $build_dir 5_place.odb]
+read_db [file join $build_dir 6_final.odb]
+set ::clock_tree_built 1
 read_constraints
 set_parasitics
-estimate_parasitics -placement
+read_spef [file join $build_dir 6_final.spef]
+report_clock_latency -digits 3
 
 # write_timing_model counts the source latency into the model
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,147 @@
+source flow/load.tcl
+source flow/corners.tcl
+load_corners 5_2_stitch.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Tree
+# The partitions' clock pins are macro sinks. The builder counts the
+# latency that their views carry, so they get their clock earlier than the
+# band's registers by about their own tree.
+# The trunk runs 2.9 mm each way along the band. Buffered every 100 um it
+# took 25 buffers and 4.4 ns to the registers, almost all of it buffer
+# delay, so the trunk's buffers stand 400 um apart. The leaves drive eight
+# sinks within 60 um, which a buf_8 serves at half a buf_16's area.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_8 \
+    -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
+
+# Port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency to each partition pin and the spread over the band's registers
+proc report_tree {stage} {
+    global partition_names
+    set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+    foreach clock {core_clk tx_clk} {
+        foreach name $partition_names {
+            set vertex [lindex [[get_pins $name/$clock] vertices] 0]
+            set times {}
+            foreach side {min max} {
+                dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                    dict set times [lindex $key 1] $side $time
+                }
+            }
+            dict for {corner range} $times {
+                puts [format "%s %s %s/%s: %.3f to %.3f ns" $stage $corner $name $clock \
+                    [expr {[dict get $range min] * 1e9}] [expr {[dict get $range max] * 1e9}]]
+            }
+        }
+    }
+    dict for {clock pins} $registers {
+        set times {}
+        dict for {pin corners} $pins {
+            dict for {corner time} $corners {
+                dict lappend times $corner $time
+            }
+        }
+        dict for {corner values} $times {
+            puts [format "%s %s %s registers: %d, %.3f to %.3f ns, mean %.3f ns" $stage $corner $clock \
+                [llength $values] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
+                [expr {[tcl::mathfunc::max {*}$values] * 1e9}] [expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}]]
+        }
+    }
+}
+
+report_tree tree
+
+# tx_clk balance
+# The builder reaches tx_clk pins at different distances from the root
+# through different wire, about 0.4 ns apart. A pin that the tree reaches
+# early gets buffers ahead of it, one at a time, until it is within
+# 0.1 ns of the latest.
+proc slow_latency {pin} {
+    # Arrivals are searched on demand, after each new buffer too.
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set latest 0.0
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+        if {[lindex $key 1] eq "slow"} {
+            set latest [expr {max($latest, $time * 1e9)}]
+        }
+    }
+    return $latest
+}
+
+set tx_pins [lmap name $partition_names {string cat $name /tx_clk}]
+set latest [tcl::mathfunc::max {*}[lmap pin $tx_pins {slow_latency $pin}]]
+foreach pin $tx_pins {
+    set count 0
+    while {[slow_latency $pin] < $latest - 0.1 && $count < 8} {
+        set net [get_nets -of_objects [get_pins $pin]]
+        set name [string map {/ _} $pin]_delay$count
+        insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins [get_pins $pin] -buffer_name $name -net_name $name
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "%s: %d buffers, %.3f ns" $pin $count [slow_latency $pin]]
+}
+
+report_tree balanced
+report_clock_slack tree
+
+# Timing repair
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![dict exists $before [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_count
+    }
+}
+puts [format "Hold buffers: %d, %.1f um2, %.2f%% of %.1f um2 of standard cells (budget 8%%)" \
+    $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+
+# Legalize
+# The band's rows are about 85% full by now. The legalizer alone moved
+# cells up to a millimetre to fit the tree and hold buffers in, and setup
+# fell to -17 ns, so the placer spreads them first and the nets are
+# repaired again after.
+global_placement -incremental -density 0.9
+global_connect
+detailed_placement -max_displacement {1200 400}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_connect
+detailed_placement -max_displacement {1200 400}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_tree cts
+report_clock_slack cts
+
+save_stage 6_1_cts.odb

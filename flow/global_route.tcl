@@ -1,0 +1,116 @@
+source flow/load.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corners 6_1_cts.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# Input diodes
+# The partition's abstract carries no antenna area, so the top's router can
+# leave a long wire on an input pin. A diode beside each input pin protects
+# the gates behind it.
+set diode [$db findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set count 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set inst [odb::dbInst_create $block $diode input_diode$count]
+    [$inst findITerm A] connect [$bterm getNet]
+    set pin [$bterm getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr count
+}
+puts "Input diodes: $count"
+
+# Block diodes
+# A hardened block's abstract has no antenna area either. Its inputs get a
+# diode beside the pin, and its outputs one beside each gate they drive.
+proc place_diode {iterm name} {
+    global block core diode
+    set inst [odb::dbInst_create $block $diode $name]
+    [$inst findITerm A] connect [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_views} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            place_diode $iterm block_diode$count
+            incr count
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                    place_diode $sink block_diode$count
+                    incr count
+                }
+            }
+        }
+    }
+}
+puts "Block diodes: $count"
+
+# The top's band is dense enough that the default search can leave a cell
+# without a site, so the legalizer may look further.
+set displacement {1200 400}
+global_connect
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+
+# Layer adjustments
+# Crowding Metal2 slows detailed routing most, so the lower layers keep
+# more of their tracks free.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+global_route -congestion_iterations 30 -congestion_report_file [file join $build_dir 6_2_congestion.rpt] -verbose
+
+estimate_parasitics -global_routing
+report_clock_slack routed_global
+
+# Repair on the routed estimate
+# Routed nets at the SRAM pin rows came out up to a third above this
+# estimate, and sign-off adds 12% of capacitance at the slow corner, so slew,
+# load and hold keep wide margins here. The repaired cells are legalized and
+# only the nets that moved are routed again.
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file [file join $build_dir 6_2_congestion_repair.rpt]
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5
+check_placement -verbose
+check_antennas -report_file [file join $build_dir 6_2_antenna.rpt]
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_slack global_route
+
+save_stage 6_2_global_route.odb
+
+# Congestion picture
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -resolution 1.5 [file join $build_dir 6_2_congestion.png]
