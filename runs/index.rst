@@ -68,3 +68,13 @@ clocks. A dash means the stage was not reached.
      - -
      - -
      - 5,059,552 (with blocks)
+   * - r04
+     - 729f549
+     - client_pair
+     - GDS, full sign-off
+     - +0.948 (sign-off, func slow)
+     - 0
+     - +0.025 (sign-off, func fast)
+     - 0
+     - 0
+     - 456,149 (standard cells)
