@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth-pair floorplan-pair place-pair stitch-pair cts-pair global-route-pair route-pair final-pair \
 	gds-pair views-pair synth-top floorplan-top place-top stitch-top cts-top global-route-top route-top final-top \
-	gds-top ci ci-flow check-flow-pair check-floorplan check-floorplan-top clean
+	gds-top ci ci-flow check-flow-pair check-floorplan check-floorplan-top four-state scan-shift-pair prove-exceptions hold-budget clean
 
 all: place-top
 
@@ -257,6 +257,23 @@ check-floorplan: $(PAIR)/5_1_global_place.odb $(TOP)/1_synth.v $(OUTLINE)
 check-floorplan-top: $(PAIR)/5_place.odb $(TOP)/5_place.odb
 	LEVEL=client_pair DATABASE=$(PAIR)/5_place.odb $(OPENROAD) -log $(PAIR)/log/check_floorplan_placed.log scripts/check_floorplan.tcl
 	LEVEL=galium_gmp DATABASE=$(TOP)/5_place.odb $(OPENROAD) -log $(TOP)/log/check_floorplan.log scripts/check_floorplan.tcl
+
+# Own checks on the built design
+# The four-state and scan shift simulations, the proof that the crossing
+# exceptions stay between clocks, and the hold-buffer budget of each level.
+four-state:
+	scripts/four_state.sh
+
+scan-shift-pair: $(PAIR)/6_final.odb
+	DATABASE=6_final.odb scripts/scan_shift.sh
+
+prove-exceptions: $(PAIR)/5_place.odb $(TOP)/5_place.odb
+	LEVEL=client_pair DATABASE=5_place.odb $(OPENROAD) -log $(PAIR)/log/prove_exceptions.log scripts/prove_exceptions.tcl
+	LEVEL=galium_gmp DATABASE=5_place.odb $(OPENROAD) -log $(TOP)/log/prove_exceptions.log scripts/prove_exceptions.tcl
+
+hold-budget: $(PAIR)/6_final.odb $(TOP)/6_final.odb
+	LEVEL=client_pair DATABASE=6_final.odb $(OPENROAD) -log $(PAIR)/log/hold_budget.log scripts/hold_budget.tcl
+	LEVEL=galium_gmp DATABASE=6_final.odb $(OPENROAD) -log $(TOP)/log/hold_budget.log scripts/hold_budget.tcl
 
 ci:
 	scripts/ci.sh

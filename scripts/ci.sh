@@ -46,6 +46,9 @@ step flow_pair make ci-flow
 step signoff_pair_early signoff run signoff/client_pair.toml --early build/client_pair/5_1_global_place.odb --out build/signoff/ci_pair_early -j 4
 step signoff_top_early signoff run signoff/galium_gmp.toml --early build/galium_gmp/1_synth.v --out build/signoff/ci_top_early -j 4
 step check_floorplan make check-floorplan
+step prove_exceptions_pair env LEVEL=client_pair BUILD=build DATABASE=5_1_global_place.odb \
+    openroad -no_init -no_splash -exit -threads "$THREADS" scripts/prove_exceptions.tcl
+step four_state scripts/four_state.sh
 
 status=0
 wait "$top_function" || status=$?
