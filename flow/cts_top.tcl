@@ -122,7 +122,7 @@ puts [format "Hold buffers: %d, %.1f um2, %.2f%% of %.1f um2 of standard cells (
     $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
 
 # Legalize
-# The band's rows are about 85% full by now. The legalizer alone moved
+# The band's rows are close to 90% full by now. The legalizer alone moved
 # cells up to a millimetre to fit the tree and hold buffers in, and setup
 # fell to -17 ns, so the placer spreads them first and the nets are
 # repaired again after.

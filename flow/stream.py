@@ -1,6 +1,7 @@
 """Stream a routed DEF to GDS with the cells' own layouts."""
 
 import argparse
+import os
 import sys
 
 import klayout.db as kdb
@@ -19,7 +20,8 @@ args = parser.parse_args()
 options = kdb.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.map_file = args.map
-lefdef.lef_files = args.lef
+# KLayout looks for a relative LEF path in the DEF's folder.
+lefdef.lef_files = [os.path.abspath(name) for name in args.lef]
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = False
 lefdef.dbu = 0.001

@@ -78,3 +78,13 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 456,149 (standard cells)
+   * - r05
+     - 729f549
+     - galium_gmp
+     - clock tree; global route stopped
+     - -8.00 (core_clk, after the tree)
+     - -226.9
+     - +0.03 (core_clk, fast)
+     - 405,835
+     - -
+     - 947,003 (standard cells)
