@@ -310,11 +310,13 @@ written.
        chains hold.
      - serious
      - A partition has five chains, two on ``core_clk`` (about 540 flops each)
-       and three on ``tx_clk`` (about 790). The top adds eight ``core_clk``
-       chains (about 870) and one ``apb_clk`` chain (174), so ``scan_in`` and
-       ``scan_out`` have 29 bits.
-     - flop counts of run r01, scan shift simulation through every chain
-     - ports in the RTL, chains not yet stitched, simulation not yet run
+       and three on ``tx_clk`` (about 790). After the pipelining of run r03
+       the top has 8,427 ``core_clk`` flops in nine chains (about 936) and one
+       ``apb_clk`` chain (174), so ``scan_in`` and ``scan_out`` have 30 bits.
+     - flop counts of runs r01 and r03, scan shift simulation through every
+       chain
+     - partition chains stitched and shifted in gate-level simulation (run
+       r04); top chains stitched (run r05), top shift not yet simulated
    * - C9
      - The plan took the write time at the write of the word that holds the
        /S/. The flags that show which word that is arrive after the data, so
@@ -338,5 +340,28 @@ written.
      - serious
      - The band is about twice the planned height and is solved together with
        the partition outline and the 6:1 ratio.
-     - runs r01 and r02
-     - top placed in run r02 at 57.7% utilization, 5.6:1
+     - runs r01, r02 and r03
+     - strip solved at 5,714.88 x 952.56 um (5.999:1) with a 184 um band in
+       run r03, but see C11
+   * - C11
+     - The band was solved from the synthesized area at 58%. Scan flops, one
+       tie cell per tied pin and the port, repair, clock and hold buffers took
+       the top from 671,696 to 947,003 um² by the clock-tree stage, 91% of the
+       band's rows. The legalizer moved cells up to 1 mm, setup missed by
+       8 ns and global routing overflowed by 405,835.
+     - serious
+     - Solve the band from the area after scan replacement with shared tie
+       cells, about 270 to 290 um, keeping 6:1 with wider, shorter
+       partitions. Not yet done.
+     - run r05
+     - open
+   * - C12
+     - The partition's Liberty views give 0.68 to 0.96 ns of internal clock
+       latency where its own sign-off run measures a mean of about 1.1 ns, so
+       the top's tree balances its flops to too small a value and the flat
+       skew grows by about 0.3 ns.
+     - moderate
+     - Write the views with the clock latency that the partition's own run
+       measures, and balance the top's tree against it. Not yet done.
+     - runs r04 and r05
+     - open
