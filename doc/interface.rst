@@ -126,10 +126,10 @@ Top-level ports
      - 0 in functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 29
+     - 30
      - \-
-     - chains, [5\ *i*\ +4:5\ *i*] of partition *i*, [27:20] the top's
-       ``core_clk`` chains, [28] its ``apb_clk`` chain
+     - chains, [5\ *i*\ +4:5\ *i*] of partition *i*, [28:20] the top's
+       ``core_clk`` chains, [29] its ``apb_clk`` chain
 
 Partition ports
 ===============

@@ -726,7 +726,7 @@ counts follow the flop counts of the first synthesis (run r01).
    * - Level
      - Clock
      - Chains
-     - Flops (run r01)
+     - Flops (runs r01 and r03)
      - ``scan_in`` / ``scan_out`` bits
    * - partition *i*
      - ``core_clk``
@@ -740,14 +740,14 @@ counts follow the flop counts of the first synthesis (run r01).
      - [5\ *i*\ +4:5\ *i*\ +2]
    * - top
      - ``core_clk``
-     - 8
-     - 6,962
-     - [27:20]
+     - 9
+     - 8,427
+     - [28:20]
    * - top
      - ``apb_clk``
      - 1
      - 174
-     - [28]
+     - [29]
 
 A partition's ports are ``scan_in[4:0]`` and ``scan_out[4:0]``, with [1:0] on
 ``core_clk`` and [4:2] on ``tx_clk``. Clock gates take ``scan_en`` or
