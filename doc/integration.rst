@@ -122,13 +122,13 @@ chip's own grid up to the block pins is not part of it.
 Scan
 ====
 
-The block has 29 scan chains, each on one clock and at most 1,000 flops long,
+The block has 30 scan chains, each on one clock and at most 1,000 flops long,
 with no lockup latches. Scan shift runs at 25 MHz on all three clock roots
 with ``scan_en`` and ``test_mode`` at 1, and ``test_mode`` also bypasses the
 reset synchronizers so that the reset pins act directly. In functional mode
 both must be held at 0. The SRAMs are disabled in scan test, and their BIST
 inputs are tied off. The flop counts are those of the first synthesis (run
-r01).
+r01) for the partitions and of run r03 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ r01).
    * - ``scan_in`` / ``scan_out`` bits
      - Clock
      - Chains
-     - Flops (run r01)
+     - Flops
    * - 5\ *i* and 5\ *i*\ +1
      - ``core_clk``
      - partition *i* write sides
@@ -146,11 +146,11 @@ r01).
      - ``tx_clk``
      - partition *i* read sides
      - 2,371
-   * - 20 to 27
+   * - 20 to 28
      - ``core_clk``
      - top level
-     - 6,962
-   * - 28
+     - 8,427
+   * - 29
      - ``apb_clk``
      - APB slave
      - 174
