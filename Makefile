@@ -42,7 +42,7 @@ endef
 
 .PHONY: all synth-pair floorplan-pair place-pair stitch-pair cts-pair global-route-pair route-pair final-pair \
 	gds-pair views-pair synth-top floorplan-top place-top stitch-top cts-top global-route-top route-top final-top \
-	gds-top ci ci-flow check-flow-pair check-floorplan check-floorplan-top four-state scan-shift-pair prove-exceptions hold-budget clean
+	gds-top ci ci-flow check-flow-pair check-floorplan check-floorplan-top four-state scan-shift-pair prove-exceptions hold-budget signoff clean
 
 all: place-top
 
@@ -274,6 +274,14 @@ prove-exceptions: $(PAIR)/5_place.odb $(TOP)/5_place.odb
 hold-budget: $(PAIR)/6_final.odb $(TOP)/6_final.odb
 	LEVEL=client_pair DATABASE=6_final.odb $(OPENROAD) -log $(PAIR)/log/hold_budget.log scripts/hold_budget.tcl
 	LEVEL=galium_gmp DATABASE=6_final.odb $(OPENROAD) -log $(TOP)/log/hold_budget.log scripts/hold_budget.tcl
+
+# Sign-off of every level
+# The partition is signed off first, since the top's check of levels needs
+# its full run on the same GDS; the project's own checks follow.
+signoff: gds-pair views-pair gds-top
+	signoff run signoff/client_pair.toml -j $(THREADS)
+	signoff run signoff/galium_gmp.toml -j $(THREADS)
+	$(MAKE) four-state scan-shift-pair prove-exceptions hold-budget
 
 ci:
 	scripts/ci.sh
