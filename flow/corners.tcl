@@ -42,3 +42,17 @@ proc report_clock_slack {stage} {
         }
     }
 }
+
+# Latest slow-corner clock arrival at one pin
+# Arrivals are searched on demand, so this also sees buffers just inserted.
+proc slow_latency {pin} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set latest 0.0
+    dict for {key time} [::clock_arrival::edges $vertex rise max] {
+        if {[lindex $key 1] eq "slow"} {
+            set latest [expr {max($latest, $time * 1e9)}]
+        }
+    }
+    return $latest
+}

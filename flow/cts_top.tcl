@@ -65,18 +65,6 @@ report_tree tree
 # through different wire, about 0.4 ns apart. A pin that the tree reaches
 # early gets buffers ahead of it, one at a time, until it is within
 # 0.1 ns of the latest.
-proc slow_latency {pin} {
-    # Arrivals are searched on demand, after each new buffer too.
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set latest 0.0
-    dict for {key time} [::clock_arrival::edges $vertex rise max] {
-        if {[lindex $key 1] eq "slow"} {
-            set latest [expr {max($latest, $time * 1e9)}]
-        }
-    }
-    return $latest
-}
 
 set tx_pins [lmap name $partition_names {string cat $name /tx_clk}]
 set latest [tcl::mathfunc::max {*}[lmap pin $tx_pins {slow_latency $pin}]]

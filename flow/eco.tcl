@@ -127,17 +127,6 @@ puts "Clock fanout buffers: $count"
 # loses its delay buffers one at a time from the root side. The last buffer
 # drives the pin's heavy load and is worth about 0.4 ns, so the 0.2 ns
 # window keeps it where removing it would overshoot.
-proc pin_arrival {pin} {
-    sta::worst_slack_cmd max
-    set vertex [lindex [[get_pins $pin] vertices] 0]
-    set latest 0.0
-    dict for {key time} [::clock_arrival::edges $vertex rise max] {
-        if {[lindex $key 1] eq "slow"} {
-            set latest [expr {max($latest, $time * 1e9)}]
-        }
-    }
-    return $latest
-}
 
 proc delay_buffers {pin} {
     set chain {}
@@ -160,11 +149,11 @@ proc delay_buffers {pin} {
 if {$top_level} {
     set tx_pins [lmap name $partition_names {string cat $name /tx_clk}]
     for {set pass 0} {$pass < 8} {incr pass} {
-        set earliest [tcl::mathfunc::min {*}[lmap pin $tx_pins {pin_arrival $pin}]]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $tx_pins {slow_latency $pin}]]
         set removed {}
         foreach pin $tx_pins {
             set chain [delay_buffers $pin]
-            if {[pin_arrival $pin] > $earliest + 0.2 && [llength $chain] > 0} {
+            if {[slow_latency $pin] > $earliest + 0.2 && [llength $chain] > 0} {
                 lappend removed [lindex $chain 0]
             }
         }
@@ -178,21 +167,27 @@ if {$top_level} {
         }
     }
     foreach pin $tx_pins {
-        puts [format "%s: %.3f ns, delay buffers %s" $pin [pin_arrival $pin] [delay_buffers $pin]]
+        puts [format "%s: %.3f ns, delay buffers %s" $pin [slow_latency $pin] [delay_buffers $pin]]
     }
 }
 
 # Slew, load and timing
 # At the top the new nets carry only placement estimates, which came out
 # up to a third under the extracted wires, so the top keeps wider margins.
+#
+# Every signal net is routed again below, and in run r09 that took 28 ps of
+# the top's 0.03 ns hold margin at sign-off and 36 ps in flat timing. Hold is
+# therefore repaired to 0.08 ns at the top and 0.05 ns in the partition,
+# whose own reroute moved it by 5 ps.
 if {$top_level} {
     repair_design -slew_margin 45 -cap_margin 45
     repair_timing -setup -setup_margin 0.4
+    repair_timing -hold -hold_margin 0.08
 } else {
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05
+    repair_timing -hold -hold_margin 0.05
 }
-repair_timing -hold -hold_margin 0.03
 
 # SRAM input slew
 # repair_design finds long nets into the SRAM inputs on these wires but

@@ -3,11 +3,6 @@ set block_views {client_pair}
 
 # Floorplan
 set core_utilization 0.58
-
-# The band's rows also take the trunk buffers and the repair of wires that
-# run up to 3 mm along the strip. From scan replacement to the tree these
-# added 18% to the top's cells, which the band must hold at 58% too.
-set tree_allowance 0.18
 set partition_master client_pair
 set partition_names {u_pair0 u_pair1 u_pair2 u_pair3}
 set min_signal_layer Metal2

@@ -65,6 +65,33 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# SRAM input diodes
+# The kit's antenna deck, made strict about diodes that only a higher metal
+# joins, read cumulative ratios of 203 to 253 on SRAM input gates whose long
+# Metal3 wires run along the pin row, while the router's own check passed
+# them. Each SRAM input on a net with a logic driver gets a diode beside it.
+foreach inst [$block getInsts] {
+    if {![info exists sram_master] || [[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            place_diode $iterm block_diode$count
+            incr count
+        }
+    }
+}
 puts "Block diodes: $count"
 
 # The top's band is dense enough that the default search can leave a cell

@@ -59,7 +59,7 @@ set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 # margin, and nowhere else.
 source flow/galium_gmp.tcl
 set top_cells [cell_area [file join $::env(BUILD) galium_gmp 1_synth.v]]
-set row_area [expr {$top_cells * (1.0 + $tree_allowance) / $core_utilization}]
+set row_area [expr {$top_cells / $core_utilization}]
 
 # The top's core stops a row inside the die at the north and south edges,
 # so that its outer rails stay in, and those two rows hold no cells.
@@ -72,11 +72,11 @@ set edge_rows [expr {2 * $row_height}]
 # sides and 7.56 um at the top and bottom, must hold the cells at 52% plus
 # the SRAMs with their halos. That core grows with W, so W is found by
 # bisection. For example, 406,507 um2 of partition cells need 1,129,645 um2
-# of core (347,901 um2 of it kept out), and 834,156 um2 of top cells with
-# 18% for the tree need 1,697,076 um2 of rows at 58%. That gives
-# W = 6,221.9 um and a partition core 1,523.4 um wide. The site and row
-# grids then round the partition to 1,533.12 x 756.00 um and the strip to
-# 6,221.76 x 1,035.72 um, with a band of 259.72 um.
+# of core (347,901 um2 of it kept out), and 834,156 um2 of top cells need
+# 1,438,200 um2 of rows at 58%. That gives W = 6,095.4 um and a partition
+# core 1,491.7 um wide. The site and row grids then round the partition to
+# 1,501.44 x 771.12 um and the strip to 6,095.04 x 1,013.04 um, with a band
+# of 221.92 um.
 proc partition_core_height {strip_width} {
     global strip_ratio strip_channel partition_count margin_x margin_y row_area edge_rows
     set width [expr {($strip_width - ($partition_count - 1) * $strip_channel) / $partition_count}]

@@ -155,8 +155,7 @@ if {$level eq "client_pair"} {
             set keepout [expr {[microns [[$inst getBBox] getDY]] * [microns [$core dx]]}]
         }
     }
-    # The band also holds the tree's allowance at the same utilization.
-    set target [expr {$core_utilization / (1.0 + $tree_allowance)}]
+    set target $core_utilization
 }
 set utilization [expr {$cell_area / ($core_area - $keepout)}]
 puts [format "Floorplan utilization %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $target}]]
