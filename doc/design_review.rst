@@ -219,8 +219,10 @@ Second review
        slots, one more than the window held. About 4 such messages in 5,000
        lost their carry.
      - serious
-     - The window has six pair slots, which takes the twelfth latency cycle
-       (EGRESS_COUNTS is 9), and all fields are located from the SFD.
+     - The window has six pair slots, and all fields are located from the
+       SFD. ``fcs_regen`` shares the encoder's cycle, so a block's first word
+       is read 12 cycles before its first character reaches the pins
+       (EGRESS_COUNTS is 8).
      - ptp_model case ptp_positions (both preamble lengths), ptp_mix (an idle
        cycle at every place in a field)
      - both pass
@@ -267,8 +269,9 @@ written.
    * - C4
      - as S4
      - serious
-     - The correction window has six pair slots and the egress latency is 12
-       cycles.
+     - The correction window has six pair slots, and ``fcs_regen`` shares
+       the encoder's cycle, so the egress latency is 12 cycles from a block's
+       first read and 11 from its second.
      - as S4
      - both pass
    * - C5

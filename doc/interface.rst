@@ -307,20 +307,22 @@ D16.2) when it is negative. Every other pair, including /C1/ and /C2/, passes
 unchanged. Before the read side has started, and after an underflow, all
 valid pairs are idles.
 
-The latency from a buffer read to the pins is 12 ``tx_clk`` cycles and does
-not change. An event message is a frame with the PTP header described in the
-specification, an event messageType (0 to 3) and room for the whole
-correction field before its FCS. The correction field of a corrected message
-has gained its residence, modulo 2^64, within one count (16 ns) plus 250 ppm
-of the residence. The residence runs from the ``core_clk`` edge that writes
-the flag word of the superblock holding the frame's /S/, less (63 - k) x 8 ns
-for an /S/ at character k = 8 x block + position of that superblock, to the
-``tx_clk`` edge that puts the /S/ symbol on ``client_data``. On average the
-correction is 0.41 count (about 6.6 ns) short of it. The UDP checksum of a
-corrected message over IPv4 is zero, and its FCS is the received FCS with the
-same error syndrome, so a message with a bad FCS is corrected and its FCS
-stays bad. Every other frame passes unchanged, including an event message
-that found no event slot, whose UDP checksum is kept.
+A block's first character reaches ``client_data`` 12 ``tx_clk`` cycles after
+the buffer read of the block's first word and 11 after the read of its second,
+and this latency does not change. An event message is a frame with the PTP
+header described in the specification, an event messageType (0 to 3) and room
+for the whole correction field before its FCS. The correction field of a
+corrected message has gained its residence, modulo 2^64, within one count
+(16 ns) plus 250 ppm of the residence. The residence runs from the
+``core_clk`` edge that writes the flag word of the superblock holding the
+frame's /S/, less (63 - k) x 8 ns for an /S/ at character k = 8 x block +
+position of that superblock, to the ``tx_clk`` edge that puts the /S/ symbol on
+``client_data``. On average the correction is 0.41 count (about 6.6 ns) short
+of it. The UDP checksum of a corrected message over IPv4 is zero, and its FCS
+is the received FCS with the same error syndrome, so a message with a bad FCS
+is corrected and its FCS stays bad. Every other frame passes unchanged,
+including an event message that found no event slot, whose UDP checksum is
+kept.
 
 APB registers
 =============

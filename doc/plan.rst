@@ -354,7 +354,7 @@ while a client at the ODU0 rate brings 0.32 words per cycle on average.
 Read side
 ---------
 
-.. list-table:: Read side, latency from the cycle that presents B_ADDR
+.. list-table:: Read side, latency from the cycle that presents the B_ADDR of a block's first word
    :header-rows: 1
    :widths: 10 18 72
 
@@ -368,43 +368,53 @@ Read side
        ``tx_clk`` cycles is the residence timebase
    * - 0
      - ``buffer_read``
-     - read decision, B_ADDR presented
+     - read decision, B_ADDR of the first word presented
    * - 1
+     - ``buffer_read``, SRAM
+     - B_ADDR of the second word presented, the first word's B_DOUT
+       registered at the end of the cycle
+   * - 2
      - SRAM
-     - B_DOUT registered at the end of the cycle
-   * - 2-3
+     - the second word's B_DOUT registered at the end of the cycle
+   * - 3-4
      - ``ttt_decode``
      - block decode, two characters a cycle, lane 0 even
-   * - 4-9
+   * - 5-10
      - ``ptp_update``
      - six pair slots with valid flags, UDP checksum zeroing, correction
        update with full carry
-   * - 10
-     - ``fcs_regen``
-     - FCS of modified frames
    * - 11
-     - ``enc_8b10b``
-     - two symbols, running disparity chained through both, into the output
-       registers
+     - ``fcs_regen``, ``enc_8b10b``
+     - FCS of modified frames, then two symbols with the running disparity
+       chained through both, into the output registers
    * - 12
      - pins
      - symbols on ``client_data``
 
-The egress latency adds up as one cycle to present the address, one in the
-SRAM, two in ``ttt_decode``, six in ``ptp_update``, one in ``fcs_regen`` and one in
-the encoder, 12 cycles in all (191.95 ns at 15.996 ns), which is the
-limit. The pipeline advances in each cycle and an idle slot travels
-through it with its valid flag low, so the latency never changes. The
-accumulator runs ahead of the pipeline by its depth, so that the read decision
-can read each block's two words in consecutive cycles just in time for the
-block's first character. The flag word is read once per superblock in a free
-cycle before block 0. The 12 cycles count from the read of a block's second
-word, which completes the block, so the block's first word is read 13
-cycles before its first character reaches the pins. ``make egress-latency``
-measures this in simulation of one partition, block by block, for both
-clients. For a client at nominal rate and ``tx_clk`` at +200 ppm,
-one cycle in 5,000 is idle. The PI word travels down the pipeline with its
-pair slot, so ``client_pi`` belongs to the same cycle as ``client_valid``.
+The egress latency adds up as two cycles to present the block's two
+addresses, one in the SRAM, two in ``ttt_decode``, six in ``ptp_update`` and
+one for ``fcs_regen`` and the encoder together, 12 cycles in all (191.95 ns at
+15.996 ns), which is the limit. Both words of every block are therefore read
+at most 12 cycles before the block's first character reaches the pins, the
+first word 12 cycles and the second 11. The pipeline advances in each cycle
+and an idle slot travels through it with its valid flag low, so the latency
+never changes. ``make egress-latency`` measures the latency in simulation of
+one partition, block by block, for both clients.
+
+``fcs_regen`` has no output register. Its byte fixes feed the encoder
+directly, because a cycle of their own would put a block's first word 13
+cycles ahead of the pins. The longest path of that cycle runs from the window
+through the CRC step and both symbols to the output registers. In a synthesis
+of the read side before placement it takes about 7.1 ns at the slow corner, no
+longer than the window's adder path.
+
+The accumulator runs ahead of the pipeline by its depth, so that the read
+decision can read each block's two words in consecutive cycles just in time
+for the block's first character. The flag word is read once per superblock in
+a free cycle before block 0. It holds no characters, and the latency is not
+counted from it. For a client at nominal rate and ``tx_clk`` at +200 ppm, one
+cycle in 5,000 is idle. The PI word travels down the pipeline with its pair
+slot, so ``client_pi`` belongs to the same cycle as ``client_valid``.
 
 Until the first frequency word arrives after a ``tx_clk`` reset, the
 accumulator uses FREQ_DEFAULT = floor(2^32 x 0.9999) = 4,294,537,799, the word
@@ -461,8 +471,8 @@ Residence
 The write time is taken once per superblock. It is the accumulator count,
 seen in ``core_clk`` through a Gray two-flop synchronizer, in the cycle that
 writes the superblock's flag word, plus WRITE_LAG. The read time is the count
-in the cycle in which the /S/ leaves ``ttt_decode`` (cycle 3), and the /S/
-reaches the pins 9 cycles later (EGRESS_COUNTS).
+in the cycle in which the /S/ leaves ``ttt_decode`` (cycle 4), and the /S/
+reaches the pins 8 cycles later (EGRESS_COUNTS).
 
 The flag word is written when the superblock is complete, but the /S/ came in
 earlier. When the /S/ is character k = 8 x block + position of its
@@ -470,13 +480,13 @@ superblock, the superblock completes 63 - k characters after it, and at 125
 Mcharacters/s a character takes 8 ns, half a count. We therefore count the
 residence in half counts, and ``ptp_update`` takes k from the slot address:
 
-   residence_half = 2 x (read time - write time + 9) + (63 - k), modulo 2^17,
+   residence_half = 2 x (read time - write time + 8) + (63 - k), modulo 2^17,
 
    correctionField += residence_half x 8 x 2^16 = residence_half << 19.
 
 For example, take an /S/ at position 4 of block 2 (k = 20) in a superblock
-with a write time of 4,189, read at a count of 4,660. The residence is
-2 x (4,660 - 4,189 + 9) + 43 = 1,003 half counts, or 8,024 ns, and 1,003 << 19
+with a write time of 4,189, read at a count of 4,661. The residence is
+2 x (4,661 - 4,189 + 8) + 43 = 1,003 half counts, or 8,024 ns, and 1,003 << 19
 = 0x1F58_0000 is added. A correction field of -0.5 ns
 (0xFFFF_FFFF_FFFF_8000) becomes 0x0000_0000_1F57_8000, with the carry running
 through all eight bytes. The six pair slots hold the whole field even when it
@@ -993,8 +1003,8 @@ reads and never to the script.
      - ``phase_accum`` with the reset of its frequency word removed:
        ``FOUR-STATE FAIL (484 errors)``, ``client_valid`` unknown
    * - ``egress_latency.sh``
-     - 12 ``tx_clk`` cycles from the read that completes a block to its first
-       character at the pins, the same for every block
+     - at most 12 ``tx_clk`` cycles from the read of a block's first word to
+       the block's first character at the pins, the same for every block
      - limit set to 11 (``EGRESS_LIMIT=11``): ``EGRESS LATENCY 12 cycles,
        2434 samples, limit 11, FAIL``
    * - ``scan_shift.sh``

@@ -309,7 +309,7 @@ def correction_with_full_carry():
     later = demapper.add_to_correction(half_ns_early, 1003)
     assert later == bytes.fromhex("000000001F578000")
     assert demapper.residence(0x0005, 0xFFFE) == 2 * (7 + demapper.EGRESS_COUNTS)
-    assert demapper.residence(4660, 4189, start_place=20) == 1003
+    assert demapper.residence(4661, 4189, start_place=20) == 1003
     assert demapper.write_time(0xFFFF, 2) == 1
 
 

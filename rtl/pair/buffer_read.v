@@ -1,7 +1,7 @@
 // This unit decides which buffer word is read in each cycle. It looks at each
 // pair slot five cycles before the slot leaves the block decoder, so a block's
 // two data words are read in the two cycles just before the block is needed and
-// its first character reaches the pins 12 cycles after its second read. After
+// its first character reaches the pins 12 cycles after its first read. After
 // reset, flush or underflow we wait for half fill, then read whole blocks until
 // one holds a comma and start the output there.
 module buffer_read (

@@ -1,8 +1,9 @@
 // This is the read side of one client, from SRAM B reads to 8B/10B symbols at
 // the pins, paced by the phase accumulator. Every tx_clk cycle is one pair slot,
-// valid or not, so a slot always takes 12 cycles from its read address to the
-// pins. The cycles are read decision 0, SRAM 1, block decode 2 and 3, PTP
-// window 4 to 9, FCS 10 and encoder 11.
+// valid or not, so a block's first character always reaches the pins 12 cycles
+// after its first word is addressed. Counted from there, the block's two reads
+// are in cycles 0 and 1, the second word's SRAM data 2, block decode 3 and 4,
+// PTP window 5 to 10, and FCS with the encoder 11.
 module client_reader (
     input         tx_clk,
     input         tx_rst_n,
@@ -150,9 +151,7 @@ module client_reader (
     );
 
     // FCS
-    wire        fcs_valid;
     wire [17:0] fcs_chars;
-    wire [15:0] fcs_phase;
 
     fcs_regen u_fcs_regen (
         .clk(tx_clk),
@@ -163,19 +162,16 @@ module client_reader (
         .in_fcs(window_fcs),
         .in_fcs_index(window_fcs_index),
         .in_diff(window_diff),
-        .in_phase(window_phase),
-        .out_valid(fcs_valid),
-        .out_chars(fcs_chars),
-        .out_phase(fcs_phase)
+        .out_chars(fcs_chars)
     );
 
     // Symbols to the pins
     enc_8b10b u_enc_8b10b (
         .clk(tx_clk),
         .rst_n(tx_rst_n),
-        .in_valid(fcs_valid),
+        .in_valid(window_valid),
         .in_chars(fcs_chars),
-        .in_phase(fcs_phase),
+        .in_phase(window_phase),
         .out_valid(client_valid),
         .out_data(client_data),
         .out_phase(client_pi)

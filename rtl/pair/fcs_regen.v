@@ -2,20 +2,18 @@
 // We run a CRC-32 with zero start over the XOR of the sent and received bytes.
 // Because the CRC is linear, this register equals CRC32(received) XOR
 // CRC32(sent), so XORing it into the received FCS keeps a bad FCS bad, and an
-// unchanged frame (all differences zero) passes exactly as received.
+// unchanged frame (all differences zero) passes exactly as received. The fixed
+// characters have no register of their own and are encoded in the same cycle.
 module fcs_regen (
-    input             clk,
-    input             rst_n,
-    input             in_valid,
-    input      [17:0] in_chars,
-    input      [1:0]  in_covered,
-    input      [1:0]  in_fcs,
-    input      [3:0]  in_fcs_index,
-    input      [15:0] in_diff,
-    input      [15:0] in_phase,
-    output reg        out_valid,
-    output reg [17:0] out_chars,
-    output reg [15:0] out_phase
+    input         clk,
+    input         rst_n,
+    input         in_valid,
+    input  [17:0] in_chars,
+    input  [1:0]  in_covered,
+    input  [1:0]  in_fcs,
+    input  [3:0]  in_fcs_index,
+    input  [15:0] in_diff,
+    output [17:0] out_chars
 );
 
     localparam [8:0] CHAR_S = 9'h1FB;
@@ -52,20 +50,7 @@ module fcs_regen (
             difference <= after1;
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-            out_chars <= 18'd0;
-            out_phase <= 16'd0;
-        end else begin
-            out_valid <= in_valid;
-            out_phase <= in_phase;
-            out_chars <= in_chars;
-            if (in_fcs[0])
-                out_chars[7:0] <= in_chars[7:0] ^ fix0;
-            if (in_fcs[1])
-                out_chars[16:9] <= in_chars[16:9] ^ fix1;
-        end
-    end
+    assign out_chars[8:0]  = in_fcs[0] ? {in_chars[8], in_chars[7:0] ^ fix0} : in_chars[8:0];
+    assign out_chars[17:9] = in_fcs[1] ? {in_chars[17], in_chars[16:9] ^ fix1} : in_chars[17:9];
 
 endmodule

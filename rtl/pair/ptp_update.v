@@ -31,7 +31,7 @@ module ptp_update (
 );
 
     // Cycles from the decoder output register to the client pins
-    localparam [15:0] EGRESS_COUNTS = 16'd9;
+    localparam [15:0] EGRESS_COUNTS = 16'd8;
 
     localparam [8:0] CHAR_S = 9'h1FB;
     localparam [8:0] CHAR_T = 9'h1FD;
