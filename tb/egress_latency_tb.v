@@ -523,21 +523,25 @@ module egress_latency_tb;
 
     // Read and pin records
     // A block's characters are stored in read order, so block k holds stream
-    // places 8k to 8k + 7. Each block keeps the cycle that presented the address
-    // of its second word, which completes it, and that of its first word.
+    // places 8k to 8k + 7. Each block keeps the cycles that presented the
+    // addresses of its first and second words, and block 0 of a superblock also
+    // that of the flag word.
     integer    cycle = 0;
     reg [8:0]  read_chars [0:2*STREAM-1];
-    integer    block_cycle [0:2*BLOCKS-1];
-    integer    block_first_cycle [0:2*BLOCKS-1];
+    integer    first_read_cycle [0:2*BLOCKS-1];
+    integer    second_read_cycle [0:2*BLOCKS-1];
+    integer    flag_read_cycle [0:2*BLOCKS-1];
     integer    blocks_read [0:1];
     reg [8:0]  pin_chars [0:2*STREAM-1];
     integer    pin_cycle [0:2*STREAM-1];
     integer    pins_seen [0:1];
     reg [7:0]  flags [0:2*30-1];
     reg        flag_known [0:2*30-1];
-    reg [31:0] first_word [0:1];
-    integer    first_address [0:1];
-    integer    first_cycle [0:1];
+    integer    flag_cycle [0:2*30-1];
+    reg [1:0]  held_words [0:1];
+    integer    held_address [0:1];
+    reg [63:0] held_data [0:1];
+    integer    held_cycle [0:3];
     reg        pending [0:1];
     integer    pending_address [0:1];
     integer    pending_cycle [0:1];
@@ -550,7 +554,9 @@ module egress_latency_tb;
         input integer client;
         input         flag;
         input [63:0]  octets;
-        input integer completed;
+        input integer first_read;
+        input integer second_read;
+        input integer flag_read;
         reg   [7:0]   control;
         reg   [7:0]   octet;
         reg           more;
@@ -579,13 +585,16 @@ module egress_latency_tb;
                     end
                 end
             end
-            block_cycle[client * BLOCKS + blocks_read[client]] = completed;
-            block_first_cycle[client * BLOCKS + blocks_read[client]] = first_cycle[client];
+            first_read_cycle[client * BLOCKS + blocks_read[client]] = first_read;
+            second_read_cycle[client * BLOCKS + blocks_read[client]] = second_read;
+            flag_read_cycle[client * BLOCKS + blocks_read[client]] = flag_read;
             blocks_read[client] = blocks_read[client] + 1;
         end
     endtask
 
     // Words read, by place in the slot
+    // The two words of a block may come in either order, but no other read
+    // may come between them.
     task take_read;
         input integer client;
         input integer address;
@@ -594,25 +603,43 @@ module egress_latency_tb;
         integer       slot;
         integer       offset;
         integer       block;
+        integer       half;
         begin
             slot = address / 17;
             offset = address % 17;
             block = (offset - 1) / 2;
+            half = (offset - 1) % 2;
             if (address >= 510) begin
                 note_error($sformatf("client %0d: read of unused word %0d", client, address));
             end else if (offset == 0) begin
+                if (held_words[client] != 2'b00)
+                    note_error($sformatf("client %0d: flag word %0d read inside a block", client, address));
+                held_words[client] = 2'b00;
                 flags[client * 30 + slot] = data[31:24];
                 flag_known[client * 30 + slot] = 1'b1;
-            end else if (offset % 2 == 1) begin
-                first_word[client] = data;
-                first_address[client] = address;
-                first_cycle[client] = presented;
-            end else if (first_address[client] != address - 1 || !flag_known[client * 30 + slot]) begin
-                note_error($sformatf("client %0d: word %0d read without its flag or first word", client, address));
-            end else if (blocks_read[client] < BLOCKS) begin
-                decode_block(client, flags[client * 30 + slot][7 - block], {data, first_word[client]}, presented);
-                if (block == 7)
-                    flag_known[client * 30 + slot] = 1'b0;
+                flag_cycle[client * 30 + slot] = presented;
+            end else begin
+                if (held_words[client] != 2'b00 && held_address[client] != address - half) begin
+                    note_error($sformatf("client %0d: word %0d read with one word of the block at %0d", client, address, held_address[client]));
+                    held_words[client] = 2'b00;
+                end
+                if (held_words[client][half])
+                    note_error($sformatf("client %0d: word %0d read twice in its block", client, address));
+                held_address[client] = address - half;
+                held_data[client][32 * half +: 32] = data;
+                held_cycle[2 * client + half] = presented;
+                held_words[client][half] = 1'b1;
+                if (held_words[client] == 2'b11) begin
+                    held_words[client] = 2'b00;
+                    if (!flag_known[client * 30 + slot])
+                        note_error($sformatf("client %0d: block at word %0d read without its flag word", client, address - half));
+                    else if (blocks_read[client] < BLOCKS)
+                        decode_block(client, flags[client * 30 + slot][7 - block], held_data[client],
+                                     held_cycle[2 * client], held_cycle[2 * client + 1],
+                                     (block == 0) ? flag_cycle[client * 30 + slot] : -1);
+                    if (block == 7)
+                        flag_known[client * 30 + slot] = 1'b0;
+                end
             end
         end
     endtask
@@ -655,11 +682,20 @@ module egress_latency_tb;
     integer samples;
     integer lowest;
     integer highest;
+    integer all_first_lowest;
+    integer all_first_highest;
+    integer all_second_lowest;
+    integer all_second_highest;
     integer client_samples [0:1];
     integer client_lowest [0:1];
     integer client_highest [0:1];
     integer first_lowest [0:1];
     integer first_highest [0:1];
+    integer second_lowest [0:1];
+    integer second_highest [0:1];
+    integer flag_samples [0:1];
+    integer flag_lowest [0:1];
+    integer flag_highest [0:1];
     integer client_frames [0:1];
     integer idle_blocks [0:1];
     integer idle_slots [0:1];
@@ -684,6 +720,8 @@ module egress_latency_tb;
         integer       pin_index;
         integer       delay;
         integer       first_delay;
+        integer       second_delay;
+        integer       flag_delay;
         integer       idles;
         integer       pin_first;
         integer       pin_last;
@@ -726,13 +764,17 @@ module egress_latency_tb;
                         if (idles == 8)
                             idle_blocks[client] = idle_blocks[client] + 1;
 
-                        delay = pin_cycle[client * STREAM + pin_index] - block_cycle[client * BLOCKS + block];
-                        first_delay = pin_cycle[client * STREAM + pin_index] - block_first_cycle[client * BLOCKS + block];
+                        // Each word against the block's first character
+                        first_delay = pin_cycle[client * STREAM + pin_index] - first_read_cycle[client * BLOCKS + block];
+                        second_delay = pin_cycle[client * STREAM + pin_index] - second_read_cycle[client * BLOCKS + block];
+                        delay = (first_delay > second_delay) ? first_delay : second_delay;
                         if (client_samples[client] == 0) begin
                             client_lowest[client] = delay;
                             client_highest[client] = delay;
                             first_lowest[client] = first_delay;
                             first_highest[client] = first_delay;
+                            second_lowest[client] = second_delay;
+                            second_highest[client] = second_delay;
                             pin_first = pin_index;
                         end
                         if (delay < client_lowest[client])
@@ -743,6 +785,20 @@ module egress_latency_tb;
                             first_lowest[client] = first_delay;
                         if (first_delay > first_highest[client])
                             first_highest[client] = first_delay;
+                        if (second_delay < second_lowest[client])
+                            second_lowest[client] = second_delay;
+                        if (second_delay > second_highest[client])
+                            second_highest[client] = second_delay;
+
+                        // The flag word is read in a free cycle, so it is reported but not limited.
+                        if (flag_read_cycle[client * BLOCKS + block] >= 0) begin
+                            flag_delay = pin_cycle[client * STREAM + pin_index] - flag_read_cycle[client * BLOCKS + block];
+                            if (flag_samples[client] == 0 || flag_delay < flag_lowest[client])
+                                flag_lowest[client] = flag_delay;
+                            if (flag_samples[client] == 0 || flag_delay > flag_highest[client])
+                                flag_highest[client] = flag_delay;
+                            flag_samples[client] = flag_samples[client] + 1;
+                        end
                         pin_last = pin_index + 7;
                         client_samples[client] = client_samples[client] + 1;
                     end
@@ -783,10 +839,11 @@ module egress_latency_tb;
             blocks_read[c] = 0;
             pins_seen[c] = 0;
             idle_slots[c] = 0;
-            first_cycle[c] = 0;
             pending[c] = 1'b0;
-            first_address[c] = -1;
+            held_words[c] = 2'b00;
+            held_address[c] = -1;
             client_samples[c] = 0;
+            flag_samples[c] = 0;
             client_frames[c] = 0;
             idle_blocks[c] = 0;
             start_places[c] = 8'd0;
@@ -833,8 +890,11 @@ module egress_latency_tb;
             $display("client %0d: %0d blocks, %0d frames with /S/ at places%s, %0d idle blocks, %0d idle slots",
                      c, client_samples[c], client_frames[c], places, idle_blocks[c], idle_slots[c]);
             if (client_samples[c] > 0)
-                $display("client %0d: latency %0d to %0d cycles from the completing read, %0d to %0d from the first word",
-                         c, client_lowest[c], client_highest[c], first_lowest[c], first_highest[c]);
+                $display("client %0d: latency %0d to %0d cycles from the first word, %0d to %0d from the second word",
+                         c, first_lowest[c], first_highest[c], second_lowest[c], second_highest[c]);
+            if (flag_samples[c] > 0)
+                $display("client %0d: flag word read %0d to %0d cycles before block 0 reaches the pins, not limited",
+                         c, flag_lowest[c], flag_highest[c]);
             if (client_samples[c] < 200 || client_frames[c] < 10 || idle_blocks[c] < 10)
                 note_error($sformatf("client %0d: too little traffic matched", c));
             if (client_samples[c] > 0) begin
@@ -842,8 +902,26 @@ module egress_latency_tb;
                     lowest = client_lowest[c];
                 if (samples == 0 || client_highest[c] > highest)
                     highest = client_highest[c];
+                if (samples == 0 || first_lowest[c] < all_first_lowest)
+                    all_first_lowest = first_lowest[c];
+                if (samples == 0 || first_highest[c] > all_first_highest)
+                    all_first_highest = first_highest[c];
+                if (samples == 0 || second_lowest[c] < all_second_lowest)
+                    all_second_lowest = second_lowest[c];
+                if (samples == 0 || second_highest[c] > all_second_highest)
+                    all_second_highest = second_highest[c];
             end
             samples = samples + client_samples[c];
+        end
+
+        // Both words must keep their latency on every block of both clients.
+        if (samples > 0) begin
+            if (all_first_lowest != all_first_highest)
+                note_error($sformatf("latency from the first word varies from %0d to %0d cycles", all_first_lowest, all_first_highest));
+            if (all_second_lowest != all_second_highest)
+                note_error($sformatf("latency from the second word varies from %0d to %0d cycles", all_second_lowest, all_second_highest));
+            $display("latency counts from the read of each block's %0s word, its earlier read",
+                     (all_first_highest >= all_second_highest) ? "first" : "second");
         end
 
         // Verdict
