@@ -249,6 +249,55 @@ one-cycle loop is kept to one register set and its bypass, and every stage
 that crosses the band carries little logic. Client selects travel one-hot for
 the same reason.
 
+The same holds for the wires between the band and the pairs. Every pair port
+is registered inside the pair, but the unit at the top end of a wire can sit
+4 mm away, because the placer puts each unit where its own wires are
+shortest. In run r09 the loop filter sat above pair 0 and the storage of pair
+0's word queue near the centre of the band, 2.4 mm from the queue's output
+register. The two wires that end in a wide select, the fill level and the
+locked flags, therefore get one register at the top, which the placer can put
+anywhere along the wire. Both change slowly, so the extra cycle costs them
+nothing.
+
+.. list-table:: Wires between the band and the pairs (``core_clk``)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Pair port
+     - Top end
+     - Wire
+   * - ``wr_valid``, ``wr_data``
+     - word queue output register
+     - register to register
+   * - ``freq_word``, ``freq_load``
+     - loop filter word registers and send strobe
+     - register to register
+   * - ``cfg_enable``
+     - CTRL register
+     - register to register
+   * - ``fill_level``
+     - ``fill_level_held``, then the loop filter's client select
+     - register to register, one cycle added
+   * - ``stat_locked``
+     - ``locked_held``, then the STATUS read select
+     - register to register, one cycle added
+   * - ``stat_event``
+     - the increment of each event counter
+     - into the counter's carry chain
+   * - ``stat_tx_valid``, ``stat_tx_select``, ``stat_tx_value``
+     - the tx counter copies, whose clock gates are enabled by the strobe
+       and a three-bit select compare
+     - value register to register, strobe and select into the compare
+
+The events and the tx counter transfers stay direct because their 56 flops do
+not fit the top's nine ``core_clk`` scan chains (see `Test`_). The word queue
+registers everything it takes from the packer, so that broadcast is register
+to register. When the placer moves a queue's storage away from its pair,
+though, the read select and the 8:1 read mux lie in front of the long wire to
+the output register. The placer most likely prefers this because the queue
+takes 128 data wires from the packer and sends only 64 to its pair. That
+path missed setup in run r07 and was closed by the ECO's repair.
+
 Beats of one client can arrive back to back, which is why both context loops
 close in one cycle. A beat brings at most 16 data bytes, which with a residue
 of three bytes makes at most four words. The input rule allows two beats of
@@ -806,6 +855,12 @@ counts follow the flop counts of synthesis, with every RTL register kept.
      - 1
      - 174
      - [29]
+
+With ``fill_level_held`` and ``locked_held`` the top has 8,960 ``core_clk``
+flops. The stitching puts each synchronizer's first stage right ahead of its second in
+the same chain, so the strip that holds the top's four first stages gets
+996 + 4 = 1,000 flops. Any further flop at the top needs a tenth ``core_clk``
+chain.
 
 A partition's ports are ``scan_in[4:0]`` and ``scan_out[4:0]``, with [1:0] on
 ``core_clk`` and [4:2] on ``tx_clk``. Clock gates take ``scan_en`` or

@@ -316,6 +316,25 @@ module galium_gmp (
 
     assign scan_out[29:20] = 10'd0;
 
+    // Pair status stage
+    // The fill level and the locked flags take one register here, because their wires run up
+    // to 4 mm along the band into the loop filter's client select and the STATUS read select.
+    // Both change slowly, so the extra cycle does not matter. The events and the tx counter
+    // transfers stay direct, because their 56 flops would not fit the top's nine core_clk
+    // scan chains.
+    reg [39:0] fill_level_held;
+    reg [7:0]  locked_held;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            fill_level_held <= 40'd0;
+            locked_held     <= 8'd0;
+        end else begin
+            fill_level_held <= fill_level;
+            locked_held     <= locked;
+        end
+    end
+
     // Frequency words
     loop_filter u_loop_filter (
         .clk(core_clk),
@@ -325,7 +344,7 @@ module galium_gmp (
         .frame_select(jc_select),
         .cm_current(cm_current),
         .cnd_current(cnd_current),
-        .fill_level(fill_level),
+        .fill_level(fill_level_held),
         .client_enable(client_enable),
         .lf_scale(lf_scale),
         .lf_gain(lf_gain),
@@ -368,7 +387,7 @@ module galium_gmp (
         .client_enable(client_enable),
         .lf_scale(lf_scale),
         .lf_gain(lf_gain),
-        .locked(locked),
+        .locked(locked_held),
         .cm_current(cm_current),
         .cnd_current(cnd_current),
         .justification(justification),
