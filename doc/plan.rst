@@ -1059,9 +1059,15 @@ reads and never to the script.
        ``FOUR-STATE FAIL (484 errors)``, ``client_valid`` unknown
    * - ``egress_latency.sh``
      - at most 12 ``tx_clk`` cycles from the read of a block's first word to
-       the block's first character at the pins, the same for every block
+       the block's first character at the pins, the same for every block.
+       Every corrected event message gains its residence, timed from the flag
+       word write at the SRAM A port to the /S/ at the pins, within one count
+       plus 250 ppm, and the mean error is within half a count plus 250 ppm of
+       0.41 count short
      - limit set to 11 (``EGRESS_LIMIT=11``): ``EGRESS LATENCY 12 cycles,
-       2434 samples, limit 11, FAIL``
+       2434 samples, limit 11, FAIL``. EGRESS_COUNTS set to 7 and to 9 in a
+       copy of ``ptp_update.v``: ``RESIDENCE ... mean -21.252 ns`` and
+       ``mean 10.748 ns``, both ``FAIL``
    * - ``scan_shift.sh``
      - each chain traced in the routed database from ``scan_in`` through every
        flop's SCD to ``scan_out``, in the order of ``scan_chains.txt``, with

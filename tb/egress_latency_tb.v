@@ -1,4 +1,4 @@
-// Egress latency of one client pair, from SRAM B reads to the client pins
+// Egress latency and PTP residence of one client pair, from the SRAM ports to the client pins
 `timescale 1ns/1ps
 
 module egress_latency_tb;
@@ -21,6 +21,20 @@ module egress_latency_tb;
     localparam QUEUE  = 4096;
     localparam STREAM = 32768;
     localparam BLOCKS = STREAM / 8;
+    localparam FRAMES = 4096;
+    localparam EVENTS = 512;
+
+    // Residence bounds. Every message must be within one count plus 250 ppm of
+    // its residence, and the mean error within half a count plus 250 ppm of 0.41
+    // count short. Half a count is midway between that mean and the mean of a
+    // correction one count off, which therefore fails even where each message
+    // stays within one count.
+    localparam real COUNT_NS       = 16.0;
+    localparam real ERROR_PPM      = 250.0;
+    localparam real MEAN_ERROR_NS  = -0.41 * COUNT_NS;
+    localparam real MEAN_WINDOW_NS = 0.5 * COUNT_NS;
+    localparam      EVENT_MINIMUM  = 10;
+    localparam      EVENT_SPACING  = 640;
 
     // Clocks and resets
     reg core_clk = 1'b0;
@@ -86,6 +100,14 @@ module egress_latency_tb;
     wire [63:0] read_data = {
         dut.client[1].u_lane.u_buffer.u_macro.B_DOUT,
         dut.client[0].u_lane.u_buffer.u_macro.B_DOUT};
+
+    // SRAM A ports, for the flag word writes that start each residence
+    wire [1:0] write_enable = {
+        dut.client[1].u_lane.u_buffer.u_macro.A_MEN & dut.client[1].u_lane.u_buffer.u_macro.A_WEN,
+        dut.client[0].u_lane.u_buffer.u_macro.A_MEN & dut.client[0].u_lane.u_buffer.u_macro.A_WEN};
+    wire [17:0] write_address = {
+        dut.client[1].u_lane.u_buffer.u_macro.A_ADDR,
+        dut.client[0].u_lane.u_buffer.u_macro.A_ADDR};
 
     integer limit;
     integer run_cycles;
@@ -188,7 +210,162 @@ module egress_latency_tb;
         end
     endtask
 
-    // One gap and one frame
+    // Event messages
+    // Each frame's place of its correction field and UDP checksum, by client and
+    // sequence number, -1 where it has none
+    integer event_field [0:2*FRAMES-1];
+    integer event_checksum [0:2*FRAMES-1];
+    integer event_sent [0:1];
+    integer last_event [0:1];
+
+    function [31:0] crc32_byte;
+        input [31:0] crc;
+        input [7:0]  value;
+        integer      i;
+        begin
+            crc32_byte = crc ^ {24'd0, value};
+            for (i = 0; i < 8; i = i + 1)
+                crc32_byte = crc32_byte[0] ? ((crc32_byte >> 1) ^ 32'hEDB8_8320) : (crc32_byte >> 1);
+        end
+    endfunction
+
+    task push_random;
+        input integer client;
+        input integer count;
+        integer       i;
+        integer       value;
+        begin
+            for (i = 0; i < count; i = i + 1) begin
+                draw(client, 256, value);
+                push_char(client, {1'b0, value[7:0]});
+            end
+        end
+    endtask
+
+    task push_pair;
+        input integer client;
+        input [15:0]  value;
+        begin
+            push_char(client, {1'b0, value[15:8]});
+            push_char(client, {1'b0, value[7:0]});
+        end
+    endtask
+
+    // A PTP event message over Ethernet or over UDP/IPv4, with up to two VLAN
+    // tags, the SA of push_frame and a good or bad FCS
+    task push_event_frame;
+        input integer client;
+        integer       i;
+        integer       first;
+        integer       seq;
+        integer       pick;
+        integer       tags;
+        integer       ihl;
+        integer       message_type;
+        integer       length;
+        integer       value;
+        reg   [63:0]  correction;
+        reg   [31:0]  crc;
+        begin
+            seq = frames_sent[client];
+            last_event[client] = char_tail[client];
+            event_checksum[client * FRAMES + seq % FRAMES] = -1;
+            push_char(client, K_S);
+            for (i = 0; i < 6; i = i + 1)
+                push_char(client, 9'h055);
+            push_char(client, 9'h0D5);
+            first = char_tail[client];
+
+            push_pair(client, 16'h011B);
+            push_pair(client, 16'h1900);
+            push_pair(client, 16'h0000);
+            push_pair(client, 16'h0247);
+            push_char(client, 9'h04D);
+            push_char(client, client);
+            push_pair(client, seq[15:0]);
+            draw(client, 3, tags);
+            for (i = 0; i < tags; i = i + 1) begin
+                draw(client, 2, pick);
+                push_pair(client, pick ? 16'h8100 : 16'h88A8);
+                draw(client, 4096, value);
+                push_pair(client, value[15:0]);
+            end
+
+            draw(client, 4, message_type);
+            length = (message_type >= 2) ? 54 : 44;
+            draw(client, 2, pick);
+            if (pick) begin
+                push_pair(client, 16'h88F7);
+            end else begin
+                draw(client, 2, ihl);
+                ihl = 5 + ihl;
+                push_pair(client, 16'h0800);
+                push_char(client, {1'b0, 4'h4, ihl[3:0]});
+                push_char(client, 9'h000);
+                value = 4 * ihl + 8 + length;
+                push_pair(client, value[15:0]);
+                push_random(client, 2);
+                draw(client, 2, pick);
+                push_pair(client, pick ? 16'h4000 : 16'h0000);
+                push_char(client, 9'd64);
+                push_char(client, 9'd17);
+                push_random(client, 2);
+                push_pair(client, 16'h0A00);
+                push_pair(client, client);
+                push_pair(client, 16'hE000);
+                push_pair(client, 16'h0181);
+                push_random(client, 4 * (ihl - 5));
+                push_random(client, 2);
+                push_pair(client, 16'd319);
+                value = 8 + length;
+                push_pair(client, value[15:0]);
+                event_checksum[client * FRAMES + seq % FRAMES] = char_tail[client] - first;
+                draw(client, 65535, value);
+                push_pair(client, value[15:0] + 16'd1);
+            end
+
+            push_char(client, {5'd0, message_type[3:0]});
+            push_char(client, 9'h002);
+            push_pair(client, length[15:0]);
+            push_pair(client, 16'h0000);
+            push_random(client, 2);
+            event_field[client * FRAMES + seq % FRAMES] = char_tail[client] - first;
+            draw(client, 4, pick);
+            for (i = 0; i < 4; i = i + 1) begin
+                draw(client, 65536, value);
+                correction[16 * i +: 16] = value[15:0];
+            end
+            if (pick == 0)
+                correction = 64'hFFFF_FFFF_FFFF_8000;
+            else if (pick == 1)
+                correction = 64'h0000_00FF_FFFF_FFFF;
+            for (i = 7; i >= 0; i = i - 1)
+                push_char(client, {1'b0, correction[8 * i +: 8]});
+            push_random(client, length - 16);
+            while (char_tail[client] - first < 60)
+                push_char(client, 9'h000);
+
+            crc = 32'hFFFF_FFFF;
+            for (i = first; i < char_tail[client]; i = i + 1)
+                crc = crc32_byte(crc, char_queue[client * QUEUE + i % QUEUE][7:0]);
+            crc = ~crc;
+            draw(client, 2, pick);
+            if (pick)
+                crc = crc ^ 32'h0000_0100;
+            for (i = 0; i < 4; i = i + 1)
+                push_char(client, {1'b0, crc[8 * i +: 8]});
+            push_char(client, K_T);
+            push_char(client, K_R);
+            if (char_tail[client][0] != pair_parity[client])
+                push_char(client, K_R);
+            frames_sent[client] = frames_sent[client] + 1;
+            event_sent[client] = event_sent[client] + 1;
+        end
+    endtask
+
+    // One gap and one frame. A message holds its event slot for about one
+    // residence, some 1,030 characters here, so event messages at least
+    // EVENT_SPACING characters apart never need more than the two slots.
     task push_traffic;
         input integer client;
         integer       pick;
@@ -202,7 +379,13 @@ module egress_latency_tb;
                 draw(client, 10, pairs);
                 push_idles(client, 6 + pairs);
             end
-            push_frame(client);
+            if (char_tail[client] - last_event[client] >= EVENT_SPACING) begin
+                push_event_frame(client);
+            end else begin
+                event_field[client * FRAMES + frames_sent[client] % FRAMES] = -1;
+                event_checksum[client * FRAMES + frames_sent[client] % FRAMES] = -1;
+                push_frame(client);
+            end
         end
     endtask
 
@@ -525,19 +708,25 @@ module egress_latency_tb;
     // A block's characters are stored in read order, so block k holds stream
     // places 8k to 8k + 7. Each block keeps the cycles that presented the
     // addresses of its first and second words, and block 0 of a superblock also
-    // that of the flag word.
+    // that of the flag word. Every block also keeps its place in its superblock
+    // and the time of the edge that wrote the superblock's flag word.
     integer    cycle = 0;
+    real       tx_edge = 0.0;
     reg [8:0]  read_chars [0:2*STREAM-1];
     integer    first_read_cycle [0:2*BLOCKS-1];
     integer    second_read_cycle [0:2*BLOCKS-1];
     integer    flag_read_cycle [0:2*BLOCKS-1];
+    integer    block_place [0:2*BLOCKS-1];
+    real       block_written [0:2*BLOCKS-1];
     integer    blocks_read [0:1];
     reg [8:0]  pin_chars [0:2*STREAM-1];
     integer    pin_cycle [0:2*STREAM-1];
+    real       pin_time [0:2*STREAM-1];
     integer    pins_seen [0:1];
     reg [7:0]  flags [0:2*30-1];
     reg        flag_known [0:2*30-1];
     integer    flag_cycle [0:2*30-1];
+    real       flag_written [0:2*30-1];
     reg [1:0]  held_words [0:1];
     integer    held_address [0:1];
     reg [63:0] held_data [0:1];
@@ -546,8 +735,32 @@ module egress_latency_tb;
     integer    pending_address [0:1];
     integer    pending_cycle [0:1];
 
-    always @(posedge tx_clk)
+    always @(posedge tx_clk) begin
         cycle <= cycle + 1;
+        tx_edge = $realtime;
+    end
+
+    // Flag word writes, by client and slot, sampled in mid-cycle and timed at
+    // the next core_clk edge
+    real      flag_write_time [0:2*30-1];
+    reg [1:0] flag_writing = 2'b00;
+    integer   flag_writing_slot [0:1];
+    integer   writer;
+    integer   timer;
+
+    always @(negedge core_clk) begin
+        for (writer = 0; writer < 2; writer = writer + 1) begin
+            flag_writing[writer] = write_enable[writer] && write_address[9 * writer +: 9] % 17 == 0 &&
+                                   write_address[9 * writer +: 9] < 510;
+            flag_writing_slot[writer] = write_address[9 * writer +: 9] / 17;
+        end
+    end
+
+    always @(posedge core_clk) begin
+        for (timer = 0; timer < 2; timer = timer + 1)
+            if (flag_writing[timer])
+                flag_write_time[timer * 30 + flag_writing_slot[timer]] = $realtime;
+    end
 
     // Block decode
     task decode_block;
@@ -557,6 +770,8 @@ module egress_latency_tb;
         input integer first_read;
         input integer second_read;
         input integer flag_read;
+        input integer place;
+        input real    written;
         reg   [7:0]   control;
         reg   [7:0]   octet;
         reg           more;
@@ -588,6 +803,8 @@ module egress_latency_tb;
             first_read_cycle[client * BLOCKS + blocks_read[client]] = first_read;
             second_read_cycle[client * BLOCKS + blocks_read[client]] = second_read;
             flag_read_cycle[client * BLOCKS + blocks_read[client]] = flag_read;
+            block_place[client * BLOCKS + blocks_read[client]] = place;
+            block_written[client * BLOCKS + blocks_read[client]] = written;
             blocks_read[client] = blocks_read[client] + 1;
         end
     endtask
@@ -618,6 +835,7 @@ module egress_latency_tb;
                 flags[client * 30 + slot] = data[31:24];
                 flag_known[client * 30 + slot] = 1'b1;
                 flag_cycle[client * 30 + slot] = presented;
+                flag_written[client * 30 + slot] = flag_write_time[client * 30 + slot];
             end else begin
                 if (held_words[client] != 2'b00 && held_address[client] != address - half) begin
                     note_error($sformatf("client %0d: word %0d read with one word of the block at %0d", client, address, held_address[client]));
@@ -636,7 +854,8 @@ module egress_latency_tb;
                     else if (blocks_read[client] < BLOCKS)
                         decode_block(client, flags[client * 30 + slot][7 - block], held_data[client],
                                      held_cycle[2 * client], held_cycle[2 * client + 1],
-                                     (block == 0) ? flag_cycle[client * 30 + slot] : -1);
+                                     (block == 0) ? flag_cycle[client * 30 + slot] : -1,
+                                     block, flag_written[client * 30 + slot]);
                     if (block == 7)
                         flag_known[client * 30 + slot] = 1'b0;
                 end
@@ -667,6 +886,7 @@ module egress_latency_tb;
                         else
                             pin_chars[monitor * STREAM + pins_seen[monitor]] = symbol_table[symbol][8:0];
                         pin_cycle[monitor * STREAM + pins_seen[monitor]] = cycle;
+                        pin_time[monitor * STREAM + pins_seen[monitor]] = tx_edge;
                         pins_seen[monitor] = pins_seen[monitor] + 1;
                     end
                 end
@@ -702,6 +922,16 @@ module egress_latency_tb;
     reg [7:0] start_places [0:1];
     string    places;
     integer   place;
+    reg       changed [0:2*STREAM-1];
+    integer   read_origin [0:1];
+    integer   pin_origin [0:1];
+    integer   residence_count;
+    integer   residence_errors_before;
+    reg       residence_ok;
+    real      residence_lowest_error;
+    real      residence_highest_error;
+    real      mean_error;
+    real      mean_allowed;
 
     function is_idle_second;
         input [8:0] character;
@@ -737,6 +967,8 @@ module egress_latency_tb;
                 if (pin_chars[client * STREAM + pin_index] == K_S)
                     pin_start = pin_index;
 
+            read_origin[client] = read_start;
+            pin_origin[client] = pin_start;
             pin_first = -1;
             pin_last = -1;
             if (read_start >= 0 && pin_start >= 0) begin
@@ -757,7 +989,7 @@ module egress_latency_tb;
                             if (read_chars[client * STREAM + read_index - 1] == K28_5 && is_idle_second(expected)) begin
                                 if (!is_idle_second(seen))
                                     note_error($sformatf("client %0d: idle read at stream place %0d shows %03h on the pins", client, read_index, seen));
-                            end else if (seen != expected) begin
+                            end else if (seen != expected && !changed[client * STREAM + read_index]) begin
                                 note_error($sformatf("client %0d: stream place %0d read as %03h shows %03h on the pins", client, read_index, expected, seen));
                             end
                         end
@@ -812,6 +1044,176 @@ module egress_latency_tb;
         end
     endtask
 
+    // Event messages as read and at the pins
+    // Each frame read is looked up by the sequence number in its SA. The
+    // correction field, UDP checksum and FCS of an event message are left out
+    // of the comparison above and checked here.
+    integer event_start [0:2*EVENTS-1];
+    integer event_end [0:2*EVENTS-1];
+    integer event_field_place [0:2*EVENTS-1];
+    integer event_checksum_place [0:2*EVENTS-1];
+    integer events_read [0:1];
+
+    task find_events;
+        input integer client;
+        integer       base;
+        integer       start;
+        integer       data;
+        integer       finish;
+        integer       seq;
+        integer       index;
+        integer       i;
+        begin
+            base = client * STREAM;
+            events_read[client] = 0;
+            for (start = 0; start < 8 * blocks_read[client] && start + 256 < STREAM; start = start + 1) begin
+                data = start + 8;
+                if (read_chars[base + start] == K_S && read_chars[base + data + 6] == 9'h002 &&
+                    read_chars[base + data + 7] == 9'h047 && read_chars[base + data + 8] == 9'h04D &&
+                    read_chars[base + data + 9] == client) begin
+                    seq = {read_chars[base + data + 10][7:0], read_chars[base + data + 11][7:0]};
+                    if (event_field[client * FRAMES + seq % FRAMES] >= 0 && events_read[client] < EVENTS) begin
+                        finish = -1;
+                        for (i = data; i < 8 * blocks_read[client] && i < data + 256 && finish < 0; i = i + 1)
+                            if (read_chars[base + i] == K_T)
+                                finish = i;
+                        index = client * EVENTS + events_read[client];
+                        event_start[index] = start;
+                        event_end[index] = finish;
+                        event_field_place[index] = data + event_field[client * FRAMES + seq % FRAMES];
+                        event_checksum_place[index] = -1;
+                        if (event_checksum[client * FRAMES + seq % FRAMES] >= 0)
+                            event_checksum_place[index] = data + event_checksum[client * FRAMES + seq % FRAMES];
+                        for (i = 0; i < 8; i = i + 1)
+                            changed[base + event_field_place[index] + i] = 1'b1;
+                        if (event_checksum_place[index] >= 0) begin
+                            changed[base + event_checksum_place[index]] = 1'b1;
+                            changed[base + event_checksum_place[index] + 1] = 1'b1;
+                        end
+                        if (finish >= 0)
+                            for (i = finish - 4; i < finish; i = i + 1)
+                                changed[base + i] = 1'b1;
+                        events_read[client] = events_read[client] + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
+    // Residence as the interface specification defines it, from the flag word
+    // write less (63 - k) x 8 ns to the pin edge of the /S/, against the
+    // correction gained
+    integer    event_count [0:1];
+    integer    event_udp [0:1];
+    integer    event_unfinished [0:1];
+    reg [63:0] event_places [0:1];
+    real       error_lowest [0:1];
+    real       error_highest [0:1];
+    real       error_sum [0:1];
+    real       residence_sum [0:1];
+    real       residence_lowest [0:1];
+    real       residence_highest [0:1];
+
+    task check_events;
+        input integer client;
+        integer       n;
+        integer       index;
+        integer       base;
+        integer       offset;
+        integer       start;
+        integer       finish;
+        integer       k;
+        integer       i;
+        reg   [63:0]  sent;
+        reg   [63:0]  seen;
+        reg   [63:0]  added;
+        reg   [31:0]  crc_read;
+        reg   [31:0]  crc_pins;
+        reg   [31:0]  fcs_read;
+        reg   [31:0]  fcs_pins;
+        real          written;
+        real          gained;
+        real          residence;
+        real          error;
+        real          allowed;
+        begin
+            base = client * STREAM;
+            offset = pin_origin[client] - read_origin[client];
+            event_count[client] = 0;
+            event_udp[client] = 0;
+            event_unfinished[client] = 0;
+            event_places[client] = 64'd0;
+            for (n = 0; n < events_read[client]; n = n + 1) begin
+                index = client * EVENTS + n;
+                start = event_start[index];
+                finish = event_end[index];
+                if (read_origin[client] < 0 || pin_origin[client] < 0 || finish < 0 ||
+                    start + offset < 0 || finish + offset >= pins_seen[client]) begin
+                    event_unfinished[client] = event_unfinished[client] + 1;
+                end else begin
+                    for (i = 0; i < 8; i = i + 1) begin
+                        sent = {sent[55:0], read_chars[base + event_field_place[index] + i][7:0]};
+                        seen = {seen[55:0], pin_chars[base + event_field_place[index] + offset + i][7:0]};
+                    end
+                    added = seen - sent;
+
+                    // FCS with the syndrome it was read with
+                    crc_read = 32'hFFFF_FFFF;
+                    crc_pins = 32'hFFFF_FFFF;
+                    for (i = start + 8; i < finish - 4; i = i + 1) begin
+                        crc_read = crc32_byte(crc_read, read_chars[base + i][7:0]);
+                        crc_pins = crc32_byte(crc_pins, pin_chars[base + i + offset][7:0]);
+                    end
+                    for (i = 0; i < 4; i = i + 1) begin
+                        fcs_read[8 * i +: 8] = read_chars[base + finish - 4 + i][7:0];
+                        fcs_pins[8 * i +: 8] = pin_chars[base + finish - 4 + i + offset][7:0];
+                    end
+                    if (fcs_pins != (fcs_read ^ crc_read ^ crc_pins))
+                        note_error($sformatf("client %0d: event message at stream place %0d has FCS %08h, expected %08h",
+                                             client, start, fcs_pins, fcs_read ^ crc_read ^ crc_pins));
+
+                    if (event_checksum_place[index] >= 0) begin
+                        event_udp[client] = event_udp[client] + 1;
+                        if (pin_chars[base + event_checksum_place[index] + offset] != 9'h000 ||
+                            pin_chars[base + event_checksum_place[index] + offset + 1] != 9'h000)
+                            note_error($sformatf("client %0d: event message at stream place %0d keeps its UDP checksum", client, start));
+                    end
+
+                    k = 8 * block_place[client * BLOCKS + start / 8] + start % 8;
+                    written = block_written[client * BLOCKS + start / 8];
+                    residence = pin_time[base + start + offset] - (written - (63 - k) * 8.0);
+                    gained = added;
+                    gained = gained / 65536.0;
+                    error = gained - residence;
+                    allowed = COUNT_NS + ERROR_PPM * 1.0e-6 * residence;
+                    if (pin_chars[base + start + offset] != K_S) begin
+                        note_error($sformatf("client %0d: event message at stream place %0d has no /S/ on the pins", client, start));
+                    end else if (added == 64'd0) begin
+                        note_error($sformatf("client %0d: event message at stream place %0d not corrected", client, start));
+                    end else if (written < 0.0) begin
+                        note_error($sformatf("client %0d: no flag word write seen for stream place %0d", client, start));
+                    end else begin
+                        if (error > allowed || error < -allowed)
+                            note_error($sformatf("client %0d: event message at stream place %0d (k %0d) gained %0.3f ns in a residence of %0.3f ns, error %0.3f ns, limit %0.3f ns",
+                                                 client, start, k, gained, residence, error, allowed));
+                        if (event_count[client] == 0 || error < error_lowest[client])
+                            error_lowest[client] = error;
+                        if (event_count[client] == 0 || error > error_highest[client])
+                            error_highest[client] = error;
+                        if (event_count[client] == 0 || residence < residence_lowest[client])
+                            residence_lowest[client] = residence;
+                        if (event_count[client] == 0 || residence > residence_highest[client])
+                            residence_highest[client] = residence;
+                        error_sum[client] = error_sum[client] + error;
+                        residence_sum[client] = residence_sum[client] + residence;
+                        event_places[client][k] = 1'b1;
+                        event_count[client] = event_count[client] + 1;
+                    end
+                end
+            end
+        end
+    endtask
+
     // Stimulus
     initial begin
         // A run may tighten the limit but never raise it.
@@ -847,9 +1249,18 @@ module egress_latency_tb;
             client_frames[c] = 0;
             idle_blocks[c] = 0;
             start_places[c] = 8'd0;
+            event_sent[c] = 0;
+            last_event[c] = 0;
+            events_read[c] = 0;
+            error_sum[c] = 0.0;
+            residence_sum[c] = 0.0;
         end
-        for (c = 0; c < 60; c = c + 1)
+        for (c = 0; c < 60; c = c + 1) begin
             flag_known[c] = 1'b0;
+            flag_write_time[c] = -1.0;
+        end
+        for (c = 0; c < 2 * STREAM; c = c + 1)
+            changed[c] = 1'b0;
 
         // Client 1 runs slow, so one slot in ten is idle, and starts one character
         // off so that its commas and start characters sit on odd places.
@@ -882,6 +1293,7 @@ module egress_latency_tb;
 
         samples = 0;
         for (c = 0; c < 2; c = c + 1) begin
+            find_events(c);
             match_client(c);
             places = "";
             for (place = 0; place < 8; place = place + 1)
@@ -922,6 +1334,45 @@ module egress_latency_tb;
                 note_error($sformatf("latency from the second word varies from %0d to %0d cycles", all_second_lowest, all_second_highest));
             $display("latency counts from the read of each block's %0s word, its earlier read",
                      (all_first_highest >= all_second_highest) ? "first" : "second");
+        end
+
+        // Residence of every corrected message
+        residence_count = 0;
+        residence_errors_before = errors;
+        for (c = 0; c < 2; c = c + 1) begin
+            check_events(c);
+            places = "";
+            for (place = 0; place < 64; place = place + 1)
+                if (event_places[c][place])
+                    places = $sformatf("%s %0d", places, place);
+            $display("client %0d: %0d event messages sent, %0d corrected and checked (%0d over UDP), %0d unfinished at the end, /S/ at k%0s",
+                     c, event_sent[c], event_count[c], event_udp[c], event_unfinished[c], places);
+            if (event_count[c] > 0)
+                $display("client %0d: residence %0.3f to %0.3f ns, correction error %0.3f to %0.3f ns, mean %0.3f ns",
+                         c, residence_lowest[c], residence_highest[c], error_lowest[c], error_highest[c], error_sum[c] / event_count[c]);
+            if (event_count[c] < EVENT_MINIMUM)
+                note_error($sformatf("client %0d: %0d event messages checked, fewer than %0d", c, event_count[c], EVENT_MINIMUM));
+            if (event_count[c] > 0) begin
+                if (residence_count == 0 || error_lowest[c] < residence_lowest_error)
+                    residence_lowest_error = error_lowest[c];
+                if (residence_count == 0 || error_highest[c] > residence_highest_error)
+                    residence_highest_error = error_highest[c];
+            end
+            residence_count = residence_count + event_count[c];
+        end
+        residence_ok = errors == residence_errors_before && residence_count > 0;
+        if (residence_count > 0) begin
+            mean_error = (error_sum[0] + error_sum[1]) / residence_count;
+            mean_allowed = MEAN_WINDOW_NS + ERROR_PPM * 1.0e-6 * (residence_sum[0] + residence_sum[1]) / residence_count;
+            if (mean_error > MEAN_ERROR_NS + mean_allowed || mean_error < MEAN_ERROR_NS - mean_allowed) begin
+                note_error($sformatf("mean correction error %0.3f ns, outside %0.3f +- %0.3f ns", mean_error, MEAN_ERROR_NS, mean_allowed));
+                residence_ok = 1'b0;
+            end
+            $display("RESIDENCE error %0.3f to %0.3f ns, mean %0.3f ns, %0d messages, limits %0.1f ns + %0.0f ppm each, mean %0.3f +- %0.3f ns, %0s",
+                     residence_lowest_error, residence_highest_error, mean_error, residence_count, COUNT_NS, ERROR_PPM,
+                     MEAN_ERROR_NS, mean_allowed, residence_ok ? "PASS" : "FAIL");
+        end else begin
+            $display("RESIDENCE none, 0 messages, FAIL");
         end
 
         // Verdict
