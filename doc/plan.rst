@@ -692,13 +692,12 @@ wide and takes the rest of the height. The partition's core must hold its
 cells at 52% plus the two SRAMs with their halos, and that core grows with W,
 so W is found by bisection.
 
-The top's rows must also take what the clock tree and the repair of wires
-that run up to 3 mm along the strip add. Run r05 sized the band for the
-synthesized area at 58%, and by the tree stage its cells filled 91% of the
-rows and global routing overflowed. From scan replacement to the tree the
-top grew by 18%, so the band holds the scan netlist plus 18% at 58%, which
-puts about 49% in its rows when placement starts. The sizes below are from
-the netlists of commit ``4f10cd1``.
+The band is sized for the specification's 58% on the netlist that placement
+starts from, with no allowance for what the clock tree and the repair of long
+wires add later. Until run r09 it also held an 18% allowance for that growth,
+which put only 49.3% in its rows when placement started and made the strip
+4.4% larger than the specification's outline. The growth now has to fit in the
+42% left. The sizes below are from the netlists of commit ``ca73246``.
 
 .. list-table:: Solved outline
    :header-rows: 1
@@ -707,18 +706,18 @@ the netlists of commit ``4f10cd1``.
    * - Item
      - Value
    * - partition cell area
-     - 406,507 um², so 1,129,645 um² of core including 347,901 um² kept out
+     - 401,973 um², so 1,120,927 um² of core including 347,901 um² kept out
        around the SRAMs
    * - top cell area
-     - 834,156 um², plus 18% for the tree, so 1,697,076 um² of rows at 58%
+     - 835,876 um², so 1,441,166 um² of rows at 58%
    * - strip width
-     - 6,221.9 um from the bisection, 6,221.76 um on the site grid
+     - 6,079.2 um from the bisection, 6,079.68 um on the site grid
    * - partition
-     - 1,533.12 x 756.00 um
+     - 1,497.60 x 767.34 um (1,149,168 um²)
    * - band
-     - 259.72 um, with the 20 um south margin and one empty row at each edge
+     - 225.70 um, with the 20 um south margin and one empty row at each edge
    * - strip
-     - 6,221.76 x 1,035.72 um, ratio 6.007
+     - 6,079.68 x 1,013.04 um (6,158,959 um²), ratio 6.001
 
 Because the partition's width follows the top's area, a change to the top's
 RTL moves the partition outline too, and the flow then rebuilds both levels.
@@ -1088,12 +1087,18 @@ reads and never to the script.
      - every exception in both modes' SDCs, recorded as they are read,
        covers only paths between two clocks or from a reset port, a held
        register never runs on the clock it is bounded toward, every first
-       stage named is reached, and case settings sit on unclocked inputs
+       stage named is reached, and case settings sit on unclocked inputs.
+       Each reset port reaches a register only through a ``reset_sync``
+       whose two stages run on the register's own clock, past its
+       ``test_mode`` bypass, or (at the top) at a partition's pin of the
+       same name
      - first stages widened to ``*_sync.*/D`` in a copy of the partition's
        SDCs (``SDC_DIR=``): ``FAIL set_max_delay (client_pair.sdc:72) covers
        u_counter_xfer.u_request_sync.stage1_reg/Q to
        u_counter_xfer.u_request_sync.q_reg/D, both on core_clk``, 68 failures
-       in each mode
+       in each mode. A copy of the top with ``u_apb_reset_seen`` clocked by
+       ``apb_clk``: ``FAIL apb_rst_n reaches 11 asynchronous pins on core_clk
+       past u_apb_regs.u_apb_reset_seen, a synchronizer on apb_clk``
    * - ``check_floorplan.tcl``
      - utilization, halos, pin sides, macro orientation, chains, layers
      - a flop moved into an SRAM halo: ``FAIL _44306_ lies within the halo``

@@ -40,7 +40,7 @@ signoff run signoff/galium_gmp.toml --only lock,design,bench,mutants,coverage --
 top_function=$!
 
 step model_selftest python3 -m model.selftest
-step signoff_pair_function signoff run signoff/client_pair.toml --only lock,design,bench,coverage --out build/signoff/ci_pair_function -j 4
+step signoff_pair_function signoff run signoff/client_pair.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_pair_function -j 4
 step synth_top make synth-top
 step flow_pair make ci-flow
 step signoff_pair_early signoff run signoff/client_pair.toml --early build/client_pair/5_1_global_place.odb --out build/signoff/ci_pair_early -j 4

@@ -1,4 +1,5 @@
-# Every exception of both modes covers paths between clocks only
+# Every exception of both modes covers paths between clocks only, and every
+# asynchronous reset enters a domain through a synchronizer of that domain
 
 if {![info exists ::env(BUILD)]} {
     set ::env(BUILD) build
@@ -109,6 +110,7 @@ set case_count 0
 set endpoints {}
 set named_ends {}
 set reached_ends {}
+set asynchronous_ports {}
 
 foreach call $::recorded::calls {
     lassign $call command arguments place
@@ -241,6 +243,9 @@ foreach call $::recorded::calls {
             }
             if {$type eq "Port"} {
                 lappend from_ports [object_name $object]
+                if {[object_name $object] ni $clocked_inputs} {
+                    dict set asynchronous_ports [object_name $object] $place
+                }
             }
             lappend starts $key $object
         }
@@ -337,6 +342,286 @@ foreach call $::recorded::calls {
     puts "$description ($place): [join $counts {, }]"
 }
 
+# Reset domains
+# A reset port that an exception takes as asynchronous may reach a register
+# in two ways only: at a stage of a reset_sync (first stage tied high, second
+# stage fed by the first), or past that synchronizer's test_mode bypass, where
+# every register reached must run on the synchronizer's clock. A reset can
+# thus enter another domain only through a synchronizer of that domain. At the
+# top a reset may also go to the partition's pin of the same name, which the
+# partition's own proof covers. The trace runs through combinational cells and
+# stops at every cell with a timing check.
+
+# Checked pins and combinational arcs of a cell
+proc cell_arcs {cell} {
+    global known_cells
+    set name [get_property $cell ref_name]
+    if {![dict exists $known_cells $name]} {
+        set checks {}
+        set through {}
+        foreach arcs [[$cell liberty_cell] timing_arc_sets] {
+            set from [get_name [$arcs from]]
+            set to [get_name [$arcs to]]
+            switch -- [$arcs role] {
+                setup {dict set checks $to [list data $from]}
+                recovery {dict set checks $to [list asynchronous $from]}
+                combinational {dict lappend through $from $to}
+            }
+        }
+        dict for {pin check} $checks {
+            dict set checks [lindex $check 1] [list clock [lindex $check 1]]
+        }
+        dict set known_cells $name [list $checks $through]
+    }
+    return [dict get $known_cells $name]
+}
+set known_cells {}
+
+proc pin_clocks {cell pin} {
+    return [lsort -unique [lmap clock [get_property [$cell find_pin $pin] clocks] {get_name $clock}]]
+}
+
+proc data_drivers {cell} {
+    set drivers {}
+    dict for {port check} [lindex [cell_arcs $cell] 0] {
+        if {[lindex $check 0] ne "data"} {
+            continue
+        }
+        set pins [[$cell find_pin $port] connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {[$pin is_driver]} {
+                lappend drivers $pin
+            }
+        }
+        $pins finish
+    }
+    return $drivers
+}
+
+# Returns the driver pins passed and the pins reached, each reached pin with
+# its kind, its clocks and its cell.
+proc fanout {drivers} {
+    global block_views
+    set passed {}
+    set reached {}
+    while {[llength $drivers]} {
+        set drivers [lassign $drivers driver]
+        set driver_name [get_full_name $driver]
+        if {[dict exists $passed $driver_name]} {
+            continue
+        }
+        dict set passed $driver_name 1
+        set pins [$driver connected_pin_iterator]
+        while {[$pins has_next]} {
+            set pin [$pins next]
+            if {![$pin is_load]} {
+                continue
+            }
+            if {[$pin is_top_level_port]} {
+                dict set reached [get_full_name $pin] [list port {} {}]
+                continue
+            }
+            set cell [$pin instance]
+            set cell_name [get_full_name $cell]
+            set port [$pin port_name]
+            if {[get_property $cell ref_name] in $block_views} {
+                dict set reached [get_full_name $pin] [list partition {} $cell_name]
+                continue
+            }
+            lassign [cell_arcs $cell] checks through
+            if {[dict exists $checks $port]} {
+                lassign [dict get $checks $port] kind clock_pin
+                dict set reached [get_full_name $pin] [list $kind [pin_clocks $cell $clock_pin] $cell_name]
+            } elseif {[dict size $checks] == 0 && [dict exists $through $port]} {
+                foreach output [dict get $through $port] {
+                    lappend drivers [$cell find_pin $output]
+                }
+            } elseif {[dict size $checks] || [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+                dict set reached [get_full_name $pin] [list unknown {} $cell_name]
+            }
+        }
+        $pins finish
+    }
+    return [list $passed $reached]
+}
+
+set reset_clocks {core_rst_n core_clk tx_rst_n tx_clk apb_rst_n apb_clk}
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+foreach {reset clock} $reset_clocks {
+    if {$clock ni $clock_names} {
+        continue
+    }
+    if {[get_ports -quiet $reset] eq ""} {
+        fail "$reset, the reset of $clock, is not a port of $level"
+    } elseif {![dict exists $asynchronous_ports $reset]} {
+        fail "$reset, the reset of $clock, is taken as asynchronous by no exception of $mode"
+    }
+}
+
+set test_port [get_ports -quiet test_mode]
+set test_cone [expr {$test_port eq "" ? {} : [lindex [fanout [sta::get_port_pin $test_port]] 0]}]
+set reset_count 0
+dict for {reset place} $asynchronous_ports {
+    if {![dict exists $reset_clocks $reset]} {
+        fail "$reset is taken as asynchronous ($place) but is no reset of a known clock"
+        continue
+    }
+    set own_clock [dict get $reset_clocks $reset]
+    incr reset_count
+    lassign [fanout [sta::get_port_pin [get_ports $reset]]] passed reached
+    if {[dict size $reached] == 0} {
+        fail "$reset reaches no register"
+        continue
+    }
+
+    # Synchronizers
+    set synchronizers {}
+    set stage_pins {}
+    dict for {pin end} $reached {
+        lassign $end kind clocks cell_name
+        if {$kind ne "asynchronous" || ![regexp {^(.+)\.stage1_reg$} $cell_name -> prefix]} {
+            continue
+        }
+        set tied 0
+        foreach driver [data_drivers [sta::find_instance $cell_name]] {
+            set driver_port [$driver liberty_port]
+            if {$driver_port ne "NULL" && [$driver_port function] eq "1"} {
+                set tied 1
+            }
+        }
+        if {!$tied} {
+            continue
+        }
+        set second [sta::find_instance $prefix.stage2_reg]
+        set fed 0
+        if {$second ne "NULL"} {
+            foreach driver [data_drivers $second] {
+                if {[get_full_name [$driver instance]] eq $cell_name} {
+                    set fed 1
+                }
+            }
+        }
+        if {!$fed} {
+            fail "$reset reaches $cell_name, a first stage tied high without a second stage fed by it"
+            continue
+        }
+        set second_clocks {}
+        foreach second_pin [get_pins -of_objects $second -filter "direction == input"] {
+            set second_name [get_full_name $second_pin]
+            if {[dict exists $reached $second_name] && [lindex [dict get $reached $second_name] 0] eq "asynchronous"} {
+                lappend stage_pins $second_name
+                set second_clocks [lindex [dict get $reached $second_name] 1]
+            }
+        }
+        lappend stage_pins $pin
+        if {$second_clocks eq ""} {
+            fail "$reset reaches $cell_name but not the reset pin of $prefix.stage2_reg"
+        } elseif {[llength $clocks] != 1 || $clocks ne $second_clocks} {
+            fail "$prefix runs its stages on [join [concat $clocks $second_clocks] { and }], not on one clock"
+        }
+        set clock [lindex [expr {$second_clocks eq "" ? $clocks : $second_clocks}] 0]
+        set outputs [get_pins -of_objects $second -filter "direction == output"]
+        dict set synchronizers $prefix [list $clock {*}[fanout $outputs]]
+    }
+
+    # Registers past the bypasses
+    set counts {}
+    set strays {}
+    set partitions 0
+    dict for {pin end} $reached {
+        lassign $end kind clocks cell_name
+        if {$pin in $stage_pins} {
+            continue
+        }
+        switch $kind {
+            partition {
+                if {[file tail $pin] ne $reset} {
+                    fail "$reset reaches $pin, a partition pin of another name"
+                }
+                incr partitions
+                continue
+            }
+            port {
+                fail "$reset reaches the output port $pin"
+                continue
+            }
+            clock {
+                fail "$reset reaches the clock pin $pin"
+                continue
+            }
+            unknown {
+                fail "$reset reaches $pin, which has no timing check, so the proof cannot classify it"
+                continue
+            }
+        }
+        set on [expr {[llength $clocks] ? [join $clocks { and }] : "no clock"}]
+        set through {}
+        dict for {prefix synchronizer} $synchronizers {
+            lassign $synchronizer clock region_passed region_reached
+            if {[dict exists $region_reached $pin]} {
+                lappend through $prefix
+                if {$clocks ne $clock} {
+                    dict lappend strays "$kind|$on past $prefix, a synchronizer on $clock" $pin
+                }
+            }
+        }
+        if {[llength $through] == 0} {
+            dict lappend strays "$kind|$on past no reset synchronizer" $pin
+            continue
+        }
+        dict incr counts $kind
+    }
+    dict for {stray pins} $strays {
+        lassign [split $stray |] kind where
+        if {[llength $pins] == 1} {
+            fail "$reset reaches the $kind pin [lindex $pins 0] on $where"
+        } else {
+            fail "$reset reaches [llength $pins] $kind pins on $where, such as [lindex $pins 0]"
+        }
+    }
+
+    # Bypass gates
+    # Where the reset joins a synchronizer's output, test_mode must drive the
+    # gate too, so that the reset passes only while the bypass is selected.
+    dict for {prefix synchronizer} $synchronizers {
+        lassign $synchronizer clock region_passed region_reached
+        if {[dict size $region_reached] == 0} {
+            fail "$prefix drives no register, so its domain cannot be confirmed"
+        }
+        foreach driver [dict keys $region_passed] {
+            if {[dict exists $passed $driver] && ![dict exists $test_cone $driver]} {
+                fail "$reset joins the output of $prefix at $driver without test_mode"
+                break
+            }
+        }
+    }
+
+    set described {}
+    dict for {prefix synchronizer} $synchronizers {
+        dict lappend described [lindex $synchronizer 0] $prefix
+    }
+    if {![dict exists $described $own_clock] && [dict size $synchronizers] + [dict size $counts] > 0} {
+        fail "$reset reaches registers but no synchronizer on $own_clock"
+    }
+    set parts {}
+    foreach clock [concat $own_clock [lsort [dict keys [dict remove $described $own_clock]]]] {
+        if {[dict exists $described $clock]} {
+            lappend parts "[join [lsort [dict get $described $clock]] {, }] on $clock"
+        }
+    }
+    set counts [dict merge {asynchronous 0 data 0} $counts]
+    set items {}
+    if {[llength $parts]} {
+        lappend items "synchronizers [join $parts { and }]" "[llength $stage_pins] stage reset pins"
+    }
+    if {$partitions} {
+        lappend items "$partitions partition pins"
+    }
+    lappend items "[dict get $counts asynchronous] asynchronous and [dict get $counts data] data pins past the bypasses"
+    puts "reset $reset ($own_clock): [join $items {, }]"
+}
+
 # Named endpoints
 # Every pin that an exception names as an endpoint, such as a synchronizer's
 # first stage, must be reached by at least one path that an exception covers.
@@ -352,7 +637,7 @@ if {$exception_count == 0} {
     fail "$sdc_dir/$level.$mode.sdc holds no path exception"
 }
 if {$problems > 0} {
-    puts "$level $mode: $exception_count exceptions and $case_count case settings, $problems FAIL"
+    puts "$level $mode: $exception_count exceptions, $case_count case settings and $reset_count resets, $problems FAIL"
     exit 1
 }
-puts "$level $mode: $exception_count exceptions and $case_count case settings, $endpoint_count endpoints, all between clocks or from asynchronous ports"
+puts "$level $mode: $exception_count exceptions, $case_count case settings and $reset_count resets, $endpoint_count endpoints, all between clocks or from asynchronous ports"
