@@ -84,6 +84,7 @@
       "+test=slow_clients",
       "+test=core_reset",
       "+test=tx_reset",
+      "+test=fill_term",
       "+test=apb_reset",
       "+test=jc_errors",
       "+test=burst",

@@ -158,6 +158,8 @@ module galium_gmp_tb;
     int      override_tribs[$];
     bit      traffic_on = 1'b0;
     int      sof_count[8] = '{default: 0};
+    longint  sof_cycle[8][$];
+    longint  core_cycles = 0;
     longint  beats_sent = 0;
     realtime first_beat_time = 0.0;
     realtime last_beat_time = 0.0;
@@ -241,6 +243,7 @@ module galium_gmp_tb;
         cs.bits_acc -= 8.0 * cm;
         cs.cm_next = cm;
         cs.cm_history.push_back(cm);
+        cs.cnd_history.push_back(cnd);
     endfunction
 
     function automatic void make_beat(int trib, output logic [127:0] data, output bit sor, output bit sof);
@@ -432,6 +435,7 @@ module galium_gmp_tb;
         odu_sor <= 1'b0;
         odu_sof <= 1'b0;
         t = $realtime + core_period / 2.0;
+        core_cycles++;
         if (traffic_on && model_mode) begin
             logic [143:0] line;
             if (model_beats_left()) begin
@@ -472,8 +476,10 @@ module galium_gmp_tb;
                 odu_sor <= sor;
                 odu_sof <= sof;
                 odu_data <= data;
-                if (sof)
+                if (sof) begin
                     sof_count[trib]++;
+                    sof_cycle[trib].push_back(core_cycles);
+                end
                 monitor_beat(trib, data, sor, sof, t);
                 count_beat(t);
             end
@@ -1181,6 +1187,89 @@ module galium_gmp_tb;
         wait_ns(settle);
     endtask
 
+    // Loop filter words
+    //
+    // A word is floor(B x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated. We take N from our
+    // own frame starts and B from the client's last three JCs, each with its own Cm and with the
+    // Cm before it, because which JC a computation uses depends on when it runs. No other fill
+    // level may give any of the same words, or a wrong fill could pass.
+    localparam logic [31:0] LF_SCALE_RESET = 32'd421395178;
+
+    function automatic longint filter_word(longint bits, longint period, longint scale, longint gain, int fill);
+        longint word = bits * scale / period + gain * (fill - 15);
+        if (word < 0)
+            return 0;
+        if (word > 64'hFFFF_FFFF)
+            return 64'hFFFF_FFFF;
+        return word;
+    endfunction
+
+    function automatic void filter_inputs(int client, ref longint bits[$], ref longint periods[$]);
+        client_state cs = clients[client];
+        int jcs = cs.cm_history.size();
+        int starts = sof_cycle[client].size();
+        for (int j = (jcs > 4) ? jcs - 3 : 1; j < jcs; j++) begin
+            bits.push_back(8 * cs.cm_history[j] + cs.cnd_history[j] - cs.cnd_history[j - 1]);
+            bits.push_back(8 * cs.cm_history[j - 1] + cs.cnd_history[j] - cs.cnd_history[j - 1]);
+        end
+        for (int s = (starts > 3) ? starts - 3 : 0; s + 1 < starts; s++)
+            periods.push_back(sof_cycle[client][s + 1] - sof_cycle[client][s]);
+    endfunction
+
+    function automatic void check_filter_word(int client, logic [31:0] word, int fill, logic [31:0] scale, logic [15:0] gain);
+        longint bits[$];
+        longint periods[$];
+        longint expected[$];
+        longint other;
+        string  setting;
+        filter_inputs(client, bits, periods);
+        if (bits.size() == 0 || periods.size() == 0) begin
+            fail($sformatf("client %0d: no JC or frame period to check FREQ against", client));
+            return;
+        end
+        foreach (bits[b])
+            foreach (periods[p])
+                expected.push_back(filter_word(bits[b], periods[p], scale, gain, fill));
+        setting = $sformatf("fill %0d, LF_SCALE %0d and LF_GAIN %0d", fill, scale, gain);
+
+        // Other fill levels
+        for (int f = 0; f <= 30; f++) begin
+            if (f == fill)
+                continue;
+            foreach (bits[b]) begin
+                foreach (periods[p]) begin
+                    other = filter_word(bits[b], periods[p], scale, gain, f);
+                    foreach (expected[i]) begin
+                        if (expected[i] == other) begin
+                            fail($sformatf("client %0d: fill %0d gives word %08h too, so FREQ cannot show the fill", client, f, other));
+                            return;
+                        end
+                    end
+                end
+            end
+        end
+
+        foreach (expected[i]) begin
+            if (expected[i] == word) begin
+                $display("client %0d: FREQ %08h is the word for %s", client, word, setting);
+                return;
+            end
+        end
+        for (int f = 0; f <= 30; f++) begin
+            foreach (bits[b]) begin
+                foreach (periods[p]) begin
+                    if (filter_word(bits[b], periods[p], scale, gain, f) == word) begin
+                        fail($sformatf("client %0d: FREQ %08h at %s is the word for fill %0d (B %0d, N %0d), expected %08h",
+                                       client, word, setting, f, bits[b], periods[p], filter_word(bits[b], periods[p], scale, gain, fill)));
+                        return;
+                    end
+                end
+            end
+        end
+        expected.sort();
+        fail($sformatf("client %0d: FREQ %08h at %s, expected %08h to %08h", client, word, setting, expected[0], expected[$]));
+    endfunction
+
     // The fill term can pull the frequency word by 15 x LF_GAIN at most before the buffer
     // leaves its bounds, so the rate part of the word must be that close to the client's rate.
     task automatic check_frequency_words();
@@ -1374,7 +1463,7 @@ module galium_gmp_tb;
         read_client(0, 8'h14, value);
         if (value != 0)
             fail($sformatf("PTP_WR not cleared by core reset: %08h", value));
-        expect_reg(12'h008, 32'd421395178, 32'hFFFF_FFFF);
+        expect_reg(12'h008, LF_SCALE_RESET, 32'hFFFF_FFFF);
         expect_reg(12'h00C, 32'd32768, 32'hFFFF);
 
         // Recovery
@@ -1436,7 +1525,6 @@ module galium_gmp_tb;
         logic [31:0] first;
         logic [31:0] second;
         logic [31:0] words[4];
-        longint      difference;
 
         // Two words in reset
         wait_frame_start(3);
@@ -1444,15 +1532,17 @@ module galium_gmp_tb;
         tx_rst_n = 1'b0;
         read_client(3, 8'h04, previous);
         wait_new_word(3, previous, first);
+        check_filter_word(3, first, 0, LF_SCALE_RESET, 16'd32768);
         apb_write(12'h00C, 32'd65535);
         wait_new_word(3, first, second);
-
-        // With the fill at 0 the gain step lowers the word by 15 x 32,767. B moves by one stream
-        // bit between frames, which is about 110,000 in the word.
-        difference = longint'(first) - longint'(second);
         $display("client 3: words %08h and %08h sent in tx reset", first, second);
-        if (difference < 491505 - 131072 || difference > 491505 + 131072)
-            fail($sformatf("client 3: second word in tx reset %08h, first %08h, not 15 LF_GAIN steps apart", second, first));
+        check_filter_word(3, second, 0, LF_SCALE_RESET, 16'd65535);
+
+        // Clients 0 to 2 got their words in the same round, just before client 3
+        for (int c = 0; c < 3; c++) begin
+            read_client(c, 8'h04, value);
+            check_filter_word(c, value, 0, LF_SCALE_RESET, 16'd65535);
+        end
 
         // Release, with FREQ read in the first apb_clk cycle after it
         for (int c = 0; c < 4; c++)
@@ -1568,7 +1658,7 @@ module galium_gmp_tb;
         wait_frame_start(0);
         apb_write(12'h008, scale);
         wait_frame_start(0);
-        apb_write(12'h008, 32'd421395178);
+        apb_write(12'h008, LF_SCALE_RESET);
         wait_frame_start(0);
         wait_ns(5000.0);
     endtask
@@ -1602,6 +1692,66 @@ module galium_gmp_tb;
             if (dropped > 65)
                 fail($sformatf("client %0d: %0d superblocks counted as dropped in one frame", c, dropped));
         end
+    endtask
+
+    // Every client's frequency word against the formula at three fill levels that we know
+    // exactly, which between them set and clear each bit of each fill. The GFP headers are
+    // spoiled from the 13th frame on, so the buffers keep the 11 superblocks of frames 1 to 11
+    // and the read sides wait for 15. The streams carry only idles until the headers are
+    // good again. LF_SCALE at 0 then stops the read sides, so the buffers fill to 30. Last,
+    // tx_rst_n holds every fill at 0.
+    task automatic test_fill_term();
+        set_pattern("eight");
+        for (int c = 0; c < 8; c++) begin
+            clients[c].event_percent = 0;
+            clients[c].bad_header_from = 12;
+            clients[c].bad_header_count = 170;
+            clients[c].push_idles(6000);
+        end
+        reset_all();
+        traffic_on = 1'b1;
+
+        // Fill 11
+        wait_frames(3);
+        wait_ns(8000.0);
+        for (int c = 0; c < 8; c++) begin
+            read_client(c, 8'h04, value);
+            check_filter_word(c, value, 11, LF_SCALE_RESET, 16'd32768);
+            read_client(c, 8'h10, value);
+            if (value[31:16] != 1)
+                fail($sformatf("client %0d: SB %08h, expected one delineation loss", c, value));
+        end
+
+        // Fill 30
+        for (int c = 0; c < 8; c++)
+            mark_disturbance(c, $realtime, 1.0e6, 1.0e6);
+        apb_write(12'h008, 32'd0);
+        wait_frames(5);
+        wait_ns(8000.0);
+        for (int c = 0; c < 8; c++) begin
+            read_client(c, 8'h04, value);
+            check_filter_word(c, value, 30, 32'd0, 16'd32768);
+            read_client(c, 8'h0C, value);
+            if (value[31:16] == 0)
+                fail($sformatf("client %0d: DROP %08h, no superblock dropped with the read side stopped", c, value));
+        end
+
+        // Fill 0, with all sixteen bits of LF_GAIN set
+        tx_rst_n = 1'b0;
+        apb_write(12'h008, LF_SCALE_RESET);
+        apb_write(12'h00C, 32'd65535);
+        wait_frames(6);
+        wait_ns(8000.0);
+        for (int c = 0; c < 8; c++) begin
+            read_client(c, 8'h04, value);
+            check_filter_word(c, value, 0, LF_SCALE_RESET, 16'd65535);
+        end
+    endtask
+
+    task automatic wait_frames(int count);
+        for (int c = 0; c < 8; c++)
+            while (sof_count[c] < count)
+                @(negedge core_clk);
     endtask
 
     task automatic test_jc_errors();
@@ -1805,6 +1955,7 @@ module galium_gmp_tb;
             "slow_clients": test_workload(1'b0);
             "core_reset":   test_core_reset();
             "tx_reset":     test_tx_reset();
+            "fill_term":    test_fill_term();
             "apb_reset":    test_apb_reset();
             "jc_errors":    test_jc_errors();
             "burst":        test_burst();

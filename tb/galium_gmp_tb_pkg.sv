@@ -326,6 +326,7 @@ package galium_gmp_tb_pkg;
         int  cm_cur = 0;
         int  cm_next = 0;
         int  cm_history[$];
+        int  cnd_history[$];
         real bits_acc = 0.0;
         int  frame_period = 7648;
         logic [7:0] jc[6];
