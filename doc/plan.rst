@@ -872,7 +872,7 @@ characters, GFP-T and GMP into OPU0 beats) and the expected outputs, and the
 other runs generate their traffic in the testbench. Every run checks the
 symbols at the pins, the running disparity of idles, the counters and the
 residence of each corrected message against simulation time, measured from
-the ODU beat that carries the last byte of the /S/'s superblock. The eleven runs
+the ODU beat that carries the last byte of the /S/'s superblock. The twelve runs
 below pass on the RTL under the sign-off tool's bench check.
 
 .. list-table:: Testbench runs
@@ -898,8 +898,16 @@ below pass on the RTL under the sign-off tool's bench check.
      - each reset alone in mid-traffic, with an access in the first cycle after
        it ends, register reset values and PSLVERR rules. tx_reset then holds
        ``tx_rst_n`` low across two of client 3's frequency words, with LF_GAIN
-       changed between them, and checks that the phase steps after release
-       follow the second word and FREQ
+       changed between them, and checks that both words and those of clients
+       0 to 2 match the loop filter's formula exactly at fill 0, and that the
+       phase steps after release follow the second word and FREQ
+     - pass
+   * - fill_term
+     - every client's FREQ against the loop filter's formula, exactly, at
+       three fill levels that set and clear every fill bit between them: 11
+       (GFP headers spoiled from the 13th frame on, so the read side never
+       starts), 30 (LF_SCALE at 0 stops the read sides) and 0 (``tx_rst_n``
+       held low, LF_GAIN at 65,535)
      - pass
    * - jc_errors
      - CRC-8 and CRC-5 errors counted exactly, Cm changes of 2%
