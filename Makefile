@@ -268,24 +268,34 @@ $(TOP)/views/galium_gmp_%.lib: $(TOP)/stamp/views
 	$(call timed,views_$*,LEVEL=galium_gmp CORNER=$* $(OPENROAD) -log $(TOP)/log/6_views_$*.log flow/views.tcl)
 
 # Hand-off
-# GDS, LEF, Liberty, netlists, SPEF and the constraints of both modes for
-# the block, with the partition's netlist and SPEF for flat timing.
+# Each level's GDS, LEF, Liberty, netlist and SPEF from its final database,
+# the constraints of both modes with the port budgets resolved on that
+# layout, and the clock schedule. Each SDC must read back with the level's
+# netlist from the hand-off. The sessions' logs stay beside it.
 HANDOFF := $(BUILD)/handoff
-handoff: gds-top views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/client_pair
-	cp $(TOP)/6_final.gds $(HANDOFF)/galium_gmp.gds
-	cp $(TOP)/views/galium_gmp.lef $(TOP)/views/galium_gmp_*.lib $(HANDOFF)/
-	cp $(TOP)/6_final.v $(HANDOFF)/galium_gmp.v
-	cp $(TOP)/6_final_slow.spef $(HANDOFF)/galium_gmp_slow.spef
-	cp $(TOP)/6_final_typ.spef $(HANDOFF)/galium_gmp_typ.spef
-	cp $(TOP)/6_final_fast.spef $(HANDOFF)/galium_gmp_fast.spef
-	cp flow/sdc/galium_gmp.sdc flow/sdc/galium_gmp.func.sdc flow/sdc/galium_gmp.shift.sdc $(HANDOFF)/
-	cp $(PAIR)/6_final.v $(HANDOFF)/client_pair/client_pair.v
-	cp $(PAIR)/6_final_slow.spef $(HANDOFF)/client_pair/client_pair_slow.spef
-	cp $(PAIR)/6_final_typ.spef $(HANDOFF)/client_pair/client_pair_typ.spef
-	cp $(PAIR)/6_final_fast.spef $(HANDOFF)/client_pair/client_pair_fast.spef
-	cp $(PAIR)/views/client_pair.lef $(PAIR)/views/client_pair_*.lib $(PAIR)/6_final.gds $(HANDOFF)/client_pair/
+HANDOFF_LOG := $(BUILD)/handoff_log
+handoff: gds-top views-top clock-schedule
+	rm -rf $(HANDOFF) $(HANDOFF_LOG)
+	mkdir -p $(HANDOFF_LOG)
+	for level in client_pair galium_gmp; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(HANDOFF)/$$level/; \
+	  for corner in slow typ fast; do \
+	    cp $(BUILD)/$$level/views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	    cp $(BUILD)/$$level/6_final_$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	  done; \
+	  for mode in func shift; do \
+	    sdc=$(HANDOFF)/$$level/$$level.$$mode.sdc; \
+	    LEVEL=$$level MODE=$$mode SDC=$$sdc $(OPENROAD) -log $(HANDOFF_LOG)/$$level.$$mode.log scripts/handoff_sdc.tcl \
+	      > /dev/null || { tail -20 $(HANDOFF_LOG)/$$level.$$mode.log; exit 1; }; \
+	    LEVEL=$$level SDC=$$sdc sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl \
+	      2>&1 | tee $(HANDOFF_LOG)/$$level.$$mode.check.log; \
+	  done; \
+	done
+	cp $(SCHEDULE) $(SCHEDULE_DOC) $(HANDOFF)/
+	cd $(HANDOFF) && find . -type f | sort
 
 # Floorplan and scan targets
 # check-floorplan covers what CI builds: the partition through global
@@ -336,10 +346,43 @@ hold-budget: $(PAIR)/6_final.odb $(TOP)/6_final.odb
 signoff: gds-pair views-pair gds-top views-top
 	signoff run signoff/client_pair.toml -j $(THREADS)
 	signoff run signoff/galium_gmp.toml -j $(THREADS)
-	$(MAKE) four-state egress-latency scan-shift-pair scan-shift-top prove-exceptions hold-budget flat-timing
+	$(MAKE) four-state egress-latency scan-shift-pair scan-shift-top prove-exceptions check-floorplan-top hold-table flat-timing clock-schedule
 
 ci:
 	scripts/ci.sh
 
 clean:
 	rm -rf $(PAIR) $(TOP) $(OUTLINE) $(BUILD)/stamp/outline
+
+# Clock schedule
+# Flat timing of every scheduled offset, the SRAM ports and the one-cycle
+# loops in each mode and corner, from whatever final databases the build
+# holds, then the generated document, copied into the hand-off if there is one.
+.PHONY: clock-schedule hold-table
+SCHEDULE ?= flow/clock_schedule.tcl
+SCHEDULE_DIR ?= $(BUILD)/schedule
+SCHEDULE_DOC ?= doc/clock_schedule.rst
+clock-schedule:
+	mkdir -p $(SCHEDULE_DIR)
+	rm -f $(SCHEDULE_DIR)/*.tcl $(SCHEDULE_DIR)/*.log
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SCHEDULE=$(SCHEDULE) SCHEDULE_DIR=$(SCHEDULE_DIR) \
+	    sta -no_init -no_splash -exit scripts/clock_schedule.tcl > $(SCHEDULE_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $(SCHEDULE_DIR)/$$mode.$$corner.log || status=1; done; done; \
+	tclsh scripts/clock_schedule_doc.tcl $(SCHEDULE_DIR) $(SCHEDULE) $(SCHEDULE_DOC); \
+	if [ -d $(HANDOFF) ]; then cp $(SCHEDULE) $(SCHEDULE_DOC) $(HANDOFF)/; fi; \
+	exit $$status
+
+# Hold-buffer table
+# Both levels' final databases as they are, then the generated document.
+HOLD_TABLE_DIR ?= $(BUILD)/hold_buffers
+HOLD_DOC ?= doc/hold_buffers.rst
+hold-table:
+	mkdir -p $(HOLD_TABLE_DIR)
+	rm -f $(HOLD_TABLE_DIR)/*.tcl
+	status=0; for level in client_pair galium_gmp; do \
+	  LEVEL=$$level DATABASE=6_final.odb HOLD_TABLE_DIR=$(HOLD_TABLE_DIR) \
+	    $(OPENROAD) -log $(HOLD_TABLE_DIR)/$$level.log scripts/hold_budget.tcl > /dev/null || status=1; \
+	  grep -E "hold buffers,|^FAIL" $(HOLD_TABLE_DIR)/$$level.log; done; \
+	tclsh scripts/hold_buffers_doc.tcl $(HOLD_TABLE_DIR) $(HOLD_DOC); \
+	exit $$status
