@@ -9,127 +9,155 @@ are in the specification.
 Top-level ports
 ===============
 
+An output holds the value in the Reset column while the reset of its clock's
+domain is asserted, and an input marked ignored has no effect then.
+
 .. list-table:: ``galium_gmp``
    :header-rows: 1
-   :widths: 22 8 8 12 50
+   :widths: 20 7 7 9 9 48
 
    * - Port
      - Dir
      - Width
      - Clock
+     - Reset
      - Description
    * - ``core_clk``
      - in
      - 1
+     - \-
      - \-
      - 115 MHz
    * - ``core_rst_n``
      - in
      - 1
      - async
+     - \-
      - reset of the ``core_clk`` domain, active low
    * - ``odu_data``
      - in
      - 128
      - core
+     - ignored
      - beat, lane *k* in [8\ *k*\ +7:8\ *k*], lane 0 first
    * - ``odu_trib``
      - in
      - 3
      - core
+     - ignored
      - tributary of the beat, equal to the client number
    * - ``odu_valid``
      - in
      - 1
      - core
+     - ignored
      - the beat is valid
    * - ``odu_sor``
      - in
      - 1
      - core
+     - ignored
      - overhead beat, the first beat of a row
    * - ``odu_sof``
      - in
      - 1
      - core
+     - ignored
      - with ``odu_sor``, the overhead beat of row 1
    * - ``tx_clk``
      - in
      - 1
+     - \-
      - \-
      - from the SerDes group, 200 to 250 ppm above 62.5 MHz
    * - ``tx_rst_n``
      - in
      - 1
      - async
+     - \-
      - reset of the ``tx_clk`` domain, active low
    * - ``client_data``
      - out
      - 160
      - tx
+     - 0
      - client *c* in [20\ *c*\ +19:20\ *c*], first symbol in [9:0], second in
        [19:10], bit 0 of a symbol is 8B/10B bit *a*, first on the line
    * - ``client_valid``
      - out
      - 8
      - tx
+     - 0
      - client *c* in bit *c*, the two symbols are valid
    * - ``client_pi``
      - out
      - 128
      - tx
+     - 0
      - client *c* in [16\ *c*\ +15:16\ *c*], phase-interpolator word
    * - ``apb_clk``
      - in
      - 1
+     - \-
      - \-
      - 50 MHz
    * - ``apb_rst_n``
      - in
      - 1
      - async
+     - \-
      - reset of the ``apb_clk`` domain, active low
    * - ``apb_paddr``
      - in
      - 12
      - apb
+     - ignored
      - byte address, a multiple of 4
    * - ``apb_psel``, ``apb_pwrite``
      - in
      - 1
      - apb
+     - ignored
      - APB3
    * - ``apb_penable``
      - in
      - 1
      - apb
+     - \-
      - not used
    * - ``apb_pwdata``
      - in
      - 32
      - apb
+     - ignored
      - APB3
    * - ``apb_prdata``
      - out
      - 32
      - apb
+     - 0
      - APB3, valid with ``apb_pready`` on a read
    * - ``apb_pready``, ``apb_pslverr``
      - out
      - 1
      - apb
+     - 0
      - APB3
    * - ``scan_en``, ``test_mode``
      - in
      - 1
+     - \-
      - \-
      - 0 in functional mode, 1 in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
      - 30
      - \-
+     - \-
      - chains, [5\ *i*\ +4:5\ *i*] of partition *i*, [28:20] the top's
-       ``core_clk`` chains, [29] its ``apb_clk`` chain
+       ``core_clk`` chains, [29] its ``apb_clk`` chain, each shifted by its
+       own clock. The chains are stitched after placement, so in the RTL
+       ``scan_in`` is not connected and ``scan_out`` is 0.
 
 Partition ports
 ===============
@@ -137,100 +165,123 @@ Partition ports
 ``client_pair`` *i* serves clients 2\ *i* (low half of each pair field) and
 2\ *i*\ +1 (high half). All ports are registered inside the partition. The
 parameter ``PTP_SLOTS`` is 2, and 4 or 8 are also accepted. Any other value
-stops elaboration.
+stops elaboration. The Reset column is read as at the top.
 
 .. list-table:: ``client_pair``, north edge (``core_clk``)
    :header-rows: 1
-   :widths: 22 8 8 62
+   :widths: 20 7 7 9 57
 
    * - Port
      - Dir
      - Width
+     - Reset
      - Description
    * - ``core_clk``, ``core_rst_n``
      - in
      - 1
+     - \-
      - clock and reset
    * - ``wr_valid``
      - in
      - 2
+     - ignored
      - one word for the client in this cycle
    * - ``wr_data``
      - in
      - 64
+     - ignored
      - [31:0] and [63:32], the tributary's data bytes in order, four to a
        word, first byte in [7:0]
    * - ``freq_word``
      - in
      - 64
-     - frequency word per client
+     - ignored
+     - frequency word per client, taken in the cycle of its ``freq_load``
    * - ``freq_load``
      - in
      - 2
+     - ignored
      - one-cycle strobe, a new frequency word
    * - ``fill_level``
      - out
      - 10
-     - [4:0] and [9:5], published superblocks not yet read, 0 to 30
+     - 0
+     - [4:0] and [9:5], published superblocks not yet read as the write side
+       sees the read count, 0 to 30
    * - ``stat_event``
      - out
      - 10
+     - 0
      - one-cycle pulses, [4:0] and [9:5], bit 0 delineation lost, 1 superblock
        CRC error, 2 superblock dropped, 3 event message not tagged, 4 event
        message tagged
    * - ``stat_locked``
      - out
      - 2
+     - 0
      - delineation in SYNC, level
    * - ``stat_tx_valid``
      - out
      - 1
+     - 0
      - one-cycle strobe, a ``tx_clk`` counter value has arrived
    * - ``stat_tx_select``
      - out
      - 3
+     - held
      - {client, counter}, counter 0 corrected, 1 uncorrected, 2 slots retired,
-       3 underflows
+       3 underflows, not defined before the first strobe after power-up
    * - ``stat_tx_value``
      - out
      - 16
-     - current value of the selected counter
+     - held
+     - value of the selected counter when it was sent, not defined before the
+       first strobe after power-up
    * - ``cfg_enable``
      - in
      - 2
+     - ignored
      - client enabled, a disabled client is held flushed
    * - ``scan_en``, ``test_mode``
      - in
      - 1
+     - \-
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5
-     - [1:0] the ``core_clk`` chains, [4:2] the ``tx_clk`` chains
+     - \-
+     - [1:0] the ``core_clk`` chains, [4:2] the ``tx_clk`` chains, not
+       connected in the RTL as at the top
 
 .. list-table:: ``client_pair``, south edge (``tx_clk``)
    :header-rows: 1
-   :widths: 22 8 8 62
+   :widths: 20 7 7 9 57
 
    * - Port
      - Dir
      - Width
+     - Reset
      - Description
    * - ``tx_clk``, ``tx_rst_n``
      - in
      - 1
+     - \-
      - clock and reset
    * - ``client_data``
      - out
      - 40
+     - 0
      - [19:0] and [39:20], as at the top
    * - ``client_valid``
      - out
      - 2
+     - 0
      - as at the top
    * - ``client_pi``
      - out
      - 32
+     - 0
      - [15:0] and [31:16], as at the top
 
 ODU input
@@ -270,21 +321,24 @@ are ignored.
 
 CRC-8 uses x^8 + x^3 + x^2 + 1 and CRC-5 uses x^5 + x^4 + x^2 + 1 over
 CnD[9:0], both with initial value 0, MSB first. The low three bits of JC4 to
-JC6 are 0. The JC bytes of frame *f* give Cm and CnD for frame *f* + 1. When
-CRC-8 fails, the previous Cm is kept for the next frame, and when CRC-5 fails
-the previous CnD is kept. Each failure is counted. After reset, and until its
-first good JC, a client's Cm is 0, and Cm = 0 carries no data. Payload byte *j*
-(1 to 15,232, row by row, lane 0 first) is a data byte when
+JC6 are ignored. The JC bytes of frame *f* give Cm and CnD for frame *f* + 1,
+and they are checked only once an ``odu_sof`` beat of the tributary has been
+seen. When CRC-8 fails, the previous Cm is kept for the next frame, and when
+CRC-5 fails the previous CnD is kept. Each failure is counted. After reset,
+and until its first good JC, a client's Cm is 0, and Cm = 0 carries no data.
+Payload byte *j* (1 to 15,232, row by row, lane 0 first) is a data byte when
 (*j* x Cm mod 15,232) < Cm.
 
 Input rule
 ----------
 
-At most two beats of one tributary may arrive in any eight
-consecutive cycles. A pattern that breaks the rule can overflow that client's
-eight-word queue. The words that do not fit are dropped and counted (DROP), the
-client's queue and write side are flushed, and delineation hunts again. Other
-clients are not affected.
+At most two beats of one tributary may arrive in any eight consecutive cycles.
+A pattern that breaks the rule can overflow that client's eight-word queue at
+the top. The words that do not fit are counted in DROP[15:0], and the queue is
+emptied at the same time, which loses eight more words without counting them.
+The client's stream then has a gap, so its delineation fails at the next GFP
+header (counted in SB[31:16] if it was in SYNC), the superblock being written
+is lost and writing restarts as after a flush. Other clients are not affected.
 
 Client outputs
 ==============
@@ -305,7 +359,8 @@ A pair of K28.5 and D5.6 or D16.2 is an idle. It is sent as /I1/ (K28.5 D5.6)
 when the running disparity before the K28.5 is positive and as /I2/ (K28.5
 D16.2) when it is negative. Every other pair, including /C1/ and /C2/, passes
 unchanged. Before the read side has started, and after an underflow, all
-valid pairs are idles.
+valid pairs are idles. The running disparity is negative after a ``tx_clk``
+reset.
 
 A block's first character reaches ``client_data`` 12 ``tx_clk`` cycles after
 the buffer read of the block's first word and 11 after the read of its second,
@@ -333,14 +388,16 @@ from a register. It is low in the setup phase and rises in the access phase,
 for one cycle, at the earliest in the cycle after the setup phase.
 ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. ID, and any
 access while ``core_clk`` is seen in reset, complete without wait states. An
-access to a ``core_clk`` register crosses to ``core_clk`` and back, which
-takes about ten ``apb_clk`` cycles at the nominal clocks and never more than
-32, so the number of wait states is not fixed.
+access to any other register crosses to ``core_clk`` and back. At the nominal
+clocks it has 8 or 9 wait states in RTL simulation, and a synchronizer that
+resolves late can add one on each way, so the number of wait states is not
+fixed.
 
 ``apb_pslverr`` is 1 for an unmapped address (including one that is not a
 multiple of 4), for a write to a read-only register (the write is ignored),
 and for any access other than ID while ``core_clk`` is in reset. Unused bits
-read 0 and ignore writes.
+read 0 and ignore writes. A write takes effect in ``core_clk`` before its
+``apb_pready``, so the next access sees it.
 
 .. list-table:: Common registers
    :header-rows: 1
@@ -369,10 +426,15 @@ read 0 and ignore writes.
    * - 0x010
      - STATUS
      - RO
-     - [7:0] delineation in SYNC, per client
+     - [7:0] delineation in SYNC, per client, one ``core_clk`` cycle behind
+       the pairs' ``stat_locked``
 
 Client *c* (0 to 7) has eight read-only registers at 0x100 + 0x20 x *c*. All
-counters are 16 bits and wrap.
+counters are 16 bits and wrap, and a read does not clear them. Every counter
+but DROP[15:0] has at most one event a cycle, DROP[15:0] can add up to three
+words in one cycle, and no event is lost. ``core_rst_n`` clears the counters of
+JC_ERR to PTP_WR and the copies in PTP_RD and RD_ERR, and ``tx_rst_n`` clears
+the ``tx_clk`` counters behind those copies.
 
 .. list-table:: Client registers
    :header-rows: 1
@@ -385,7 +447,8 @@ counters are 16 bits and wrap.
    * - 0x00
      - CM
      - [13:0] Cm in use
-     - [25:16] CnD, [30] II, [31] DI of the last good JC
+     - [25:16] CnD in use, [30] II and [31] DI of the JC that gave the Cm in
+       use
    * - 0x04
      - FREQ
      - last frequency word sent, [31:0]
@@ -417,17 +480,22 @@ counters are 16 bits and wrap.
 
 FREQ is not defined until the client's first frequency word after power-up,
 and a ``core_clk`` reset does not clear it. PTP_RD and RD_ERR are copies of
-counters in the ``tx_clk`` domain, which send their values in turn, one per
-crossing. A round of eight values takes about 1.5 us (estimate), and the
-copies are exact 5 us after the client's traffic stops.
+counters in the ``tx_clk`` domain. Each pair sends its eight counter values in
+turn, one per crossing, and each half of a copy takes the last value that
+arrived, so the two halves can be from different moments. A round of eight
+values takes about 1.3 us at the nominal clocks in RTL simulation, and the
+copies are exact 2 us after the client's read side counted its last event.
 
 The loop filter computes a client's frequency word once per frame as
 
    floor(B x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated to 0 and 2^32 - 1,
 
 where B = 8 x Cm + CnD - CnD of the client's previous computation (0 for the
-first), N is the number of ``core_clk`` cycles between the client's last two
-``odu_sof`` beats and *fill* is its buffer fill in superblocks. LF_GAIN is
+first), taken as 0 if it is negative, N is the number of ``core_clk`` cycles
+between the client's last two ``odu_sof`` beats and *fill* is the client's
+``fill_level`` at its pair's port one ``core_clk`` cycle before the engine
+loads the client's values, because the top registers it once on the way.
+LF_GAIN is
 unsigned and the fill error is signed. The reset value of LF_SCALE is
 round(2^32 x (64 / 1,200) x f_core / f_tx) for ``core_clk`` at 115 MHz and
 ``tx_clk`` at 62.5 MHz + 200 ppm. With the reset value of LF_GAIN the fill term
@@ -435,17 +503,23 @@ moves the word by 7.6 ppm per superblock, which holds any ``tx_clk`` from +200
 to +250 ppm without software. Software can write LF_SCALE with the same
 formula for other clocks.
 
+After a ``core_clk`` reset a client's first computation is due at its second
+``odu_sof`` beat, and another at each beat after that. One engine serves all
+clients, one at a time and the lowest client number first, and takes 77
+``core_clk`` cycles for each. With the engine free, the word appears in FREQ
+and at the pair's ``freq_word``, with ``freq_load``, 80 ``core_clk`` cycles
+after the ``odu_sof`` beat, and at most 7 x 77 cycles later when all eight
+clients are due together. The word of a disabled client is computed but not
+sent.
+
 Resets
 ======
 
 Each reset can be asserted alone, at any time and in any order. No port
 accepts a transfer while the logic behind it is in reset, and that includes
 the two or three cycles of its own clock that the reset synchronizer takes
-after release. A beat in the first three ``core_clk`` cycles after
-``core_rst_n`` rises can therefore be ignored. The APB side sees ``core_clk``'s
-reset through its own synchronizer, so an access whose setup phase falls
-within three ``apb_clk`` cycles of either edge of ``core_rst_n`` can complete
-with or without ``apb_pslverr``.
+after release. When resets overlap, each side of a client stays flushed until
+its own reset and the other side's have both ended.
 
 .. list-table::
    :header-rows: 1
@@ -456,29 +530,47 @@ with or without ``apb_pslverr``.
      - After release
    * - ``core_rst_n``
      - Beats are ignored. The read sides of all clients are flushed, so their
-       valid pairs are idles, and their event slots are empty. APB accesses other than
-       ID complete with ``apb_pslverr``, including one in progress when the
-       reset arrives. The ``tx_clk`` counters keep their values.
+       valid pairs are idles, and their event slots are empty. APB accesses
+       other than ID complete with ``apb_pslverr``, including one in progress
+       when the reset arrives. The ``tx_clk`` counters keep their values, and
+       so do the accumulators' frequency words.
      - CTRL, LF_SCALE, LF_GAIN and all counters have their reset values.
        PTP_RD and RD_ERR read 0 until the ``tx_clk`` counters' values
        arrive again. Each client's Cm is 0 until its first good JC, and the
-       loop filter sends its first frequency word within three frames. Writing restarts at the first complete
-       superblock after delineation, and the read side starts at 15
-       superblocks.
+       loop filter sends its first frequency word within three frames.
+       Writing restarts at the first complete superblock after delineation,
+       and the read side starts at 15 superblocks.
    * - ``tx_rst_n``
-     - ``client_valid`` is low. Each client's write side drops its words and
-       holds, its slots are empty and its fill is 0. The top keeps running
-       and its counters keep counting.
-     - The ``tx_clk`` counters are 0, the accumulators use the default word
-       (FREQ_DEFAULT, 4,294,537,799) until the next frequency word, and writing restarts as after a core
-       reset.
+     - ``client_valid`` is low. Each client's write side ignores its words
+       without counting them and holds, its slots are empty, its
+       ``fill_level`` is 0 within four ``core_clk`` cycles and its STATUS bit
+       is 0. PTP_RD and RD_ERR keep their last values. The top keeps
+       running, its counters keep counting and its APB accesses are not
+       affected.
+     - The ``tx_clk`` counters are 0, and PTP_RD and RD_ERR follow within a
+       round. The accumulators use the default word (FREQ_DEFAULT,
+       4,294,537,799) until a frequency word arrives. A word sent while
+       ``tx_rst_n`` was low arrives just after release, and if there were
+       several the latest follows and stays. Writing restarts as after a
+       core reset.
    * - ``apb_rst_n``
      - ``apb_pready`` is low. An access in progress is abandoned, and a write
-       that had already crossed may still take effect. The ``core_clk``
-       registers keep their values.
+       that had already reached ``core_clk`` still takes effect. The
+       ``core_clk`` registers keep their values.
      - An access that is waiting when the reset ends, or that starts in the
-       first cycle after it, is served normally. It never completes with the
-       response of an abandoned access.
+       first cycle after it, is served once the slave leaves reset, two or
+       three ``apb_clk`` cycles later. It never completes with the response
+       of an abandoned access.
+
+Here cycle *n* after a release is the cycle that ends at the *n*\ th rising
+edge of the clock after the reset input rises. A beat in cycle 1 or 2 after
+``core_rst_n`` rises is ignored, one in cycle 3 can be taken or ignored, and
+later beats are taken. The APB side sees ``core_clk``'s reset through its own
+synchronizer. An access whose setup phase is in ``apb_clk`` cycle 1 or 2 after
+``core_rst_n`` rises therefore completes at once with ``apb_pslverr``, one in
+cycle 3 can complete either way, and later accesses are served. From the first
+``apb_clk`` edge after ``core_rst_n`` falls, every access other than ID
+completes with ``apb_pslverr``, including one that waits for its response.
 
 Requests that meet
 ==================
@@ -491,26 +583,45 @@ Requests that meet
      - Outcome
    * - APB access while its crossing from the last access is still finishing
      - The access waits with ``apb_pready`` low. Accesses never overlap.
-   * - Counter read while the counter counts
-     - Both halves are taken in one ``core_clk`` cycle between the setup phase
-       and completion. Whether an increment in that window is included is
-       free.
-   * - Write to CTRL, LF_SCALE or LF_GAIN during a loop-filter computation
-     - The computation uses the old or the new value, and the order is free.
-       The next computation uses the new value.
+   * - Register read while the register changes
+     - All 32 bits are taken in one ``core_clk`` cycle between the setup phase
+       and completion, so a CM or counter word is always from one cycle.
+       Whether a change in that window is included is free.
+   * - Write to LF_GAIN or CTRL during a loop-filter computation
+     - The engine takes LF_GAIN when it starts a client and CTRL when it
+       sends the word. The computation uses the old or the new value, and
+       the order is free. The next computation uses the new value.
+   * - Write to LF_SCALE during a loop-filter computation
+     - The engine reads LF_SCALE once for each bit of B in the 18 cycles
+       after it starts a client. A write in that window gives a word formed
+       from both values, which lies between the words of the old and the new
+       value. The next computation uses the new value.
    * - Frequency word loaded while the last one is still crossing
      - The newer value replaces the pending one and is sent when the current
        transfer ends. The latest value wins, and a value in between can be
        skipped.
-   * - Slot push and pop in one cycle
-     - Push and pop act on different entries and both take effect. The write
-       side sees a pop two to three ``core_clk`` cycles late, so a push can find
-       the slots full for that long after a slot was freed. The message is
-       then not tagged and is counted.
-   * - Slot pushed just before its superblock is read
-     - A slot is pushed before its superblock is published, and the read side
-       looks for it at least four ``tx_clk`` cycles after it sees the
-       publication, so it always finds it.
+   * - Event message while the client's slots are full
+     - The message is not tagged and is counted in PTP_WR[31:16]. It passes
+       unchanged, UDP checksum included, and is counted again in
+       PTP_RD[31:16]. The write side sees a slot freed by the read side two
+       to three ``core_clk`` cycles late, so the slots can look full for that
+       long after a pop. Push and pop act on different entries and both take
+       effect.
+   * - Event message read soon after it was written
+     - The tagger pushes the slot while it scans the superblock that holds
+       PTP byte 0, before it publishes that superblock. The read side looks
+       at the head slot once, at least four ``tx_clk`` cycles after it sees
+       the /S/'s superblock published, so a slot pushed in the /S/'s own
+       superblock is always found. PTP byte 0 can also lie in one of the
+       next two superblocks. If that superblock is not yet published when
+       the /S/ is read, which happens only with the buffer nearly empty, the
+       message passes unchanged and is counted in PTP_RD[31:16], and its
+       slot is retired at a later /S/.
+   * - Head slot that the read side has passed
+     - At each /S/ the read side retires every head slot whose frame it has
+       passed (see the specification's Slots section) and counts each in
+       RD_ERR[15:0], until it finds the frame's own slot, a later one or
+       none.
    * - Port A write and tagger read-back in one cycle
      - The write goes first and the read-back waits for a cycle without one.
        They never address the same word, because the tagger reads a finished
@@ -519,10 +630,28 @@ Requests that meet
      - The tagger holds the superblock it is scanning and one more. A third
        is dropped whole and counted in DROP[31:16] with the superblocks
        dropped for a full buffer.
+   * - Superblock arriving while the buffer is full
+     - When 30 superblocks are written and not yet read, as the write side
+       sees the read count, a superblock whose first word arrives is dropped
+       whole and counted in DROP[31:16]. The client's stream then lacks its
+       64 characters.
+   * - Read side needs a block and none is published (underflow)
+     - The underflow is counted in RD_ERR[31:16], and that pair slot and all
+       later ones carry idles, so a frame being sent is cut off. The read
+       side starts again once 15 superblocks are waiting, at the first block
+       that holds a comma, and the characters before it are discarded.
    * - Port A write and port B read of one word
      - Cannot happen. Port B reads only published superblocks and port A
        writes only the unpublished one.
    * - Client disabled in CTRL
-     - The client is flushed like a ``core_clk`` reset of that client alone, its
-       words are dropped and no frequency word is sent for it. Enabling it restarts writing at the first
-       complete superblock after delineation.
+     - The client's write side is flushed at once. It ignores the client's
+       words without counting them, empties its slots and shows STATUS 0
+       with no delineation loss counted. Two to three ``tx_clk`` cycles
+       later the read side is flushed, so a frame being sent is cut off and
+       idles follow at the rate of the last frequency word. Until the read
+       side's flush is seen back in ``core_clk``, for up to about 120 ns,
+       the client's ``fill_level`` can show a wrong value, and then it reads
+       0. The top goes on
+       with the tributary (CM, JC_ERR, DROP[15:0]), and no frequency word is
+       sent for the client. Enabling it restarts writing at the first
+       complete superblock after delineation, and reading at 15 superblocks.
