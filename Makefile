@@ -386,3 +386,11 @@ hold-table:
 	  grep -E "hold buffers,|^FAIL" $(HOLD_TABLE_DIR)/$$level.log; done; \
 	tclsh scripts/hold_buffers_doc.tcl $(HOLD_TABLE_DIR) $(HOLD_DOC); \
 	exit $$status
+
+# Band cuts
+# The nets that cross each cut between partitions, by the units at their
+# ends, on the top's placement.
+.PHONY: band-cuts
+band-cuts: $(TOP)/5_2_stitch.odb
+	LEVEL=galium_gmp DATABASE=5_2_stitch.odb $(OPENROAD) -log $(TOP)/log/band_cuts.log scripts/band_cuts.tcl > /dev/null
+	grep -E "^cut|^ " $(TOP)/log/band_cuts.log | tee $(TOP)/band_cuts.txt

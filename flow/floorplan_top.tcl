@@ -122,7 +122,12 @@ set_io_pin_constraint -region [edge_region top [list [expr {$centre - 300}] [exp
 set_io_pin_constraint -region [edge_region top {0 40}] -pin_names {scan_in[29] scan_out[29]}
 set_io_pin_constraint -region [edge_region bottom [list [expr {$centre - $strip_channel / 2}] [expr {$centre + $strip_channel / 2}]]] \
     -pin_names {tx_clk tx_rst_n}
-set_io_pin_constraint -region left:* -pin_names [lmap port [get_ports apb_*] {get_full_name $port}]
+
+# The APB pins stay on the band's stretch of the west edge. Below it they lay
+# beside partition 0, and their wires ran up its 4.8 um margin, where eight
+# of them overflowed the vertical tracks.
+set band_bottom [expr {$strip_south_margin + $solved_partition_height}]
+set_io_pin_constraint -region [edge_region left [list $band_bottom $height]] -pin_names [lmap port [get_ports apb_*] {get_full_name $port}]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 

@@ -29,7 +29,9 @@ set scan_chain_length 1000
 set place_density 0.65
 
 # Global routing
-# About 800 nets cross the band at each cut between partitions, and only
+# 600 to 750 nets cross the band at each cut between partitions, and only
 # Metal3 and Metal5 run along it, so both keep fewer tracks in reserve than
-# in the partition. Metal5 has no pins and no grid at this level.
-set route_adjustments {Metal2 0.65 Metal3 0.25 Metal4 0.15 Metal5 0.05}
+# in the partition. With a quarter of Metal3 held back, the band at 58%
+# overflowed by 4,600 on Metal3 over the middle of the strip, and at 15% it
+# had no horizontal overflow. Metal5 has no pins and no grid at this level.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.05}
