@@ -941,11 +941,13 @@ each client's phase steps with its FREQ register. The workload ends with all
 clients disabled and enabled again in mid-traffic.
 
 The sign-off tool's mutation check draws 30 mutants over all modules and 20
-more in control logic. In the partition's full run (run r06) the testbench
-catches 26 of 30 and 18 of 20 (bars 26 and 14). None of the six survivors changes anything that the interface
-specification defines, so no run was added for them. With each survivor
-switched on in turn, the client outputs and APB responses of all ten runs were
-the same, cycle for cycle, as without it.
+more in control logic. In the partition's full run (run r10) the testbench
+catches 27 of 30 and 18 of 20 (bars 26 and 14). None of the five survivors
+changes anything that the interface specification defines, so no run was
+added for them. With each survivor of run r06 switched on in turn, the client
+outputs and APB responses of all ten runs of that time were the same, cycle
+for cycle, as without it. The five survivors of run r10 are five of those
+six, and the sixth, the frequency crossing's return to LOAD, was not drawn.
 
 .. list-table:: Mutation survivors
    :header-rows: 1
@@ -963,13 +965,6 @@ the same, cycle for cycle, as without it.
      - MEN is low only when WEN and REN are low too, and an enabled macro with
        neither does nothing. The difference is left to scan shift, in which the
        SRAMs are meant to be disabled and the client outputs are not specified.
-   * - frequency crossing sent back to LOAD instead of waiting in DROP for the
-       acknowledge to fall (client 1)
-     - The word has already been delivered when the crossing reaches DROP. The
-       same held word is then sent one to three more times, and the crossing
-       stays busy about 100 ns longer. A repeated word leaves the accumulator
-       as it was, a newer word still follows and wins, and no delay is
-       specified for the crossing.
    * - deframer state without its reset (client 1)
      - The client's enable is reset to 0 with ``core_rst_n``, so the deframer
        is flushed and its state is HUNT from the first ``core_clk`` edge in

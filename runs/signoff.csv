@@ -1,19 +1,19 @@
 name,figure,value
 client_pair,bench_client_mbaud,1250.01
 client_pair,bench_odu_gbps,14.719
-client_pair,cell_area_um2,460128
-client_pair,core_area_um2,1.12875e+06
-client_pair,die_area_um2,1.15904e+06
-client_pair,excepted_endpoints,5386
+client_pair,cell_area_um2,456158
+client_pair,core_area_um2,1.1193e+06
+client_pair,die_area_um2,1.14917e+06
+client_pair,excepted_endpoints,5248
 client_pair,exceptions,16
-client_pair,hold_slack_ns,0.025144
+client_pair,hold_slack_ns,0.051044
 client_pair,max_delays_ns,64.691
 client_pair,period_ns,8.695
-client_pair,power_mw,28.3342
-client_pair,setup_slack_ns,0.873508
-client_pair,synth_cells,26997
-client_pair,timed_endpoints,17937
-client_pair,wire_length_um,1.08468e+06
+client_pair,power_mw,28.1351
+client_pair,setup_slack_ns,0.537458
+client_pair,synth_cells,26697
+client_pair,timed_endpoints,17518
+client_pair,wire_length_um,1.17031e+06
 galium_gmp,bench_client_mbaud,1250.01
 galium_gmp,bench_odu_gbps,14.719
 galium_gmp,cell_area_um2,1.02124e+06
