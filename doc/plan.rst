@@ -1083,9 +1083,25 @@ reads and never to the script.
        client[0].u_lane.counters[7]_reg, traced
        client[0].u_lane.counters[39]_reg``
    * - ``hold_budget.tcl``
-     - hold-buffer area under 8% of standard-cell area
-     - 2,400 delay cells named as hold buffers added to a copy of the
-       partition: ``8.20%``, ``FAIL hold buffers over budget``
+     - hold-buffer area under 8% of standard-cell area, counting every cell
+       that hold repair names ``hold<N>`` and every ``sg13g2_dlygate`` cell
+     - 2,400 delay cells named ``eco_delay<N>`` added to a copy of the
+       partition: ``8.22%``, ``FAIL hold buffers over budget``
+   * - ``clock_schedule.tcl``
+     - each scheduled offset measured flat from the block pin, within 0.1 ns
+       of the schedule and within 1.2 ns, the balanced tree within 3.4 ns,
+       insertion within 4.6 ns and the unscheduled spread within 0.6 ns
+       (``func``), and every loop and SRAM pattern matching registers
+     - a schedule entry of 2 ns: ``FAIL offset 0: 2.000 ns is outside 0 to
+       1.2 ns``; a loop pattern that matches nothing: ``FAIL ... matches
+       nothing``
+   * - ``handoff_sdc_check.tcl``
+     - each hand-off SDC has no ``source`` line and no installation path,
+       reads back with the hand-off netlist without a warning, and is
+       written again unchanged
+     - ``source /opt/signoff/sdc.tcl`` put first in a copy: ``FAIL ...:1:
+       source /opt/signoff/sdc.tcl``; a port that does not exist: ``FAIL
+       ...: Warning 366``
    * - ``prove_exceptions.tcl``
      - every exception in both modes' SDCs, recorded as they are read,
        covers only paths between two clocks or from a reset port, a held
