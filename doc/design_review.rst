@@ -10,7 +10,7 @@ and a moderate one costs accuracy or margin in some cases. The last table
 lists the changes that the first synthesis and the design itself made to the
 plan's architecture.
 
-The testbench runs are those listed in the specification. All ten pass on the
+The testbench runs are those listed in the specification. All twelve pass on the
 RTL under the sign-off tool's bench check, and the workload run reports
 ``FIGURE odu_gbps`` 14.719 and ``FIGURE client_mbaud`` 1,250.006. Every run
 checks the residence of each corrected message against simulation time and
@@ -385,3 +385,95 @@ written.
        each partition's ``core_clk`` pin until its registers are no earlier.
      - flat timing (``make flat-timing``)
      - see run r07
+
+Closure review
+==============
+
+A review of the routed design of run r09 against the specification found the
+faults below. Each row names the run that decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 17 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Where it stands
+   * - K1
+     - The band held the top's scan netlist plus an 18% allowance for the
+       tree at 58%, so placement started at 49.3% and the strip was 4.4%
+       larger than the specification's outline (6.44 against 6.17 mm²).
+     - moderate
+     - The outline is solved with no allowance (6,079.68 x 1,013.04 um).
+       At 58% the band overflowed global routing on Metal3 over the middle
+       of the strip, and Metal3 now keeps 15% of its tracks in reserve.
+       The APB pins moved onto the band's stretch of the west edge.
+     - run r10, die-area goals at both levels, ``make check-floorplan-top``
+     - partition goal met (run r10); top routed globally with no overflow, sign-off open
+   * - K2
+     - A block's first word was read 13 ``tx_clk`` cycles before its first
+       character reached the pins, against the limit of 12.
+     - serious
+     - ``fcs_regen`` shares the encoder's cycle (12 from the first word, 11
+       from the second), and the residence constant is 8 counts.
+     - ``make egress-latency`` measured from every word's read, with an exact
+       residence check that fails with the constant one count off
+     - passes
+   * - K3
+     - The top's worst paths, partition 0's fill level across 3 mm into the
+       loop filter's client select, and a word queue's read select into its
+       output register, were closed only by ECO buffering.
+     - moderate
+     - The fill level and the locked flags take one register at the top.
+       The events and tx counter transfers stay direct, because the top's
+       nine ``core_clk`` chains are full. The word queues are placed by the
+       placer, which draws them toward the packer.
+     - run r10 (path classes before and after), fill_term run
+     - fill and locked from -0.071 and +2.744 ns to +3.756 and +3.622 ns at placement; queue path open
+   * - K4
+     - Flat timing missed hold by 0.006 ns at the fast corner, because the
+       ECO's full reroute took its 0.03 ns hold margin.
+     - serious
+     - The ECO repairs hold to 0.08 ns at the top and 0.05 ns in the
+       partition before it routes again.
+     - ``make flat-timing``, sign-off timing
+     - open until the top's run r10 is signed off
+   * - K5
+     - The flat ``core_clk`` spread was 0.576 ns against 0.6 ns.
+     - moderate
+     - The trees are built as before on the new outline. No trunk of our
+       own was designed.
+     - ``make flat-timing``, ``make clock-schedule``
+     - open, not measured on the new outline
+   * - K6
+     - The specification asks for scheduled skew where it closes the SRAM
+       ports and the three one-cycle loops, and no path class was reported.
+     - moderate
+     - ``make clock-schedule`` reports each class's worst flat slack at slow
+       and fast in both modes, and the schedule holds no offset.
+     - ``make clock-schedule``
+     - no offset needed on run r09's databases
+   * - K7
+     - A stricter copy of the kit's antenna deck marked 8 partition gates at
+       ratios 203 to 253, on SRAM inputs with long Metal3 wires.
+     - moderate
+     - Every SRAM input on a net with a logic driver gets a diode.
+     - the strict deck on both final GDS
+     - partition: no marker (run r10); top open
+   * - K8
+     - The exception proof took reset ports as asynchronous without checking
+       the domain that each reaches.
+     - moderate
+     - It traces each reset to the synchronizers it reaches and checks their
+       clocks and bypasses.
+     - ``make prove-exceptions``, seen to fail on seven bad databases
+     - passes
+   * - K9
+     - CI ran mutants only at the top.
+     - moderate
+     - CI runs the partition's mutants too.
+     - ``.ci/run``
+     - passes

@@ -3,10 +3,10 @@ Galium-GMP integration notes
 =============================
 
 Galium-GMP is a long strip placed between the ODU2 demultiplexer to its north
-and the client SerDes group to its south. The outline, solved from the area
-after scan replacement, is 6,221.76 x 1,035.72 um (runs r06 and r07), and the
-LEF in the hand-off gives it exactly. The block uses all layers up to TopMetal2, so
-nothing of the chip is routed over it.
+and the client SerDes group to its south. Its outline is 6,079.68 x 1,013.04
+um (6,158,959 um², ratio 6.001), solved at the specification's starting
+utilization in run r10, and the LEF in the hand-off gives it exactly. The block
+uses every layer up to TopMetal2, so nothing of the chip is routed over it.
 
 Clocks
 ======
@@ -30,7 +30,7 @@ Clocks
    * - ``apb_clk``
      - 50 MHz
      - APB bus clock
-     - west edge
+     - west edge, within the band
 
 The three clocks are asynchronous to each other. ``tx_clk`` must run at least
 200 ppm above 62.5 MHz, because the client ports must be faster than a
@@ -44,10 +44,16 @@ software action and leaves the fill at most about 6.6 superblocks from the
 middle. For other clocks software writes LF_SCALE with the formula in the
 interface specification.
 
-Inside the block, ``core_clk`` and ``tx_clk`` reach their registers at most
-4.6 ns after the block pin, which matches the launch and capture clocks of the
-neighbours. The chip's clock tree must deliver both to the block pins at the
-same time as to the neighbours' roots. The port budgets below assume it.
+Insertion and port budgets
+--------------------------
+
+Inside the block, ``core_clk`` and ``tx_clk`` reach every register and SRAM
+clock pin at most 4.6 ns after the block pin, counted flat through the
+partitions. The chip's clock tree must deliver both to the block pins at the
+same time as to the neighbours' roots. Each port budget below is counted from
+the mean arrival of the level's registers on its own built tree, so the
+neighbour is assumed to launch and capture with the same insertion. In the
+hand-off SDCs these budgets are resolved to figures on the final layout.
 
 .. list-table:: Port budgets (``func`` mode)
    :header-rows: 1
@@ -66,19 +72,61 @@ same time as to the neighbours' roots. The port budgets below assume it.
      - input and output delay 10 ns
      - ``apb_clk``
 
+Clock schedule
+--------------
+
+The clock schedule lists each deliberate offset of ``core_clk`` or
+``tx_clk`` with its register or SRAM group, its size and the paths it serves,
+and a scripted clock-tree step builds the entries. The schedule is empty.
+``make clock-schedule`` confirms it in flat timing across the hierarchy and
+writes the Clock schedule report, with the worst flat slack of each SRAM port
+group and of the three one-cycle loops in both modes at slow and fast. On the
+databases of run r09 (the earlier outline) every one of them met setup and
+hold on the balanced tree. The tightest was the SRAM A port, with 0.873 ns of
+setup from the macro's output at the slow corner and 0.025 ns of hold into
+its data inputs at the fast corner. Moving ``A_CLK`` either way takes from one
+of the two, and a later clock would need hold buffers, so the macro clocks
+stay on the balanced tree. The context loop had 1.600 ns of setup, and the
+disparity and the phase accumulator with its read decision more than 9 ns.
+An offset would be added only where flat timing showed a path that needs it,
+within 1.2 ns of the balanced tree.
+
 Inputs and resets
 =================
 
 The ODU input has no ready signal. The demultiplexer must send at most two
 beats of one tributary in any eight consecutive ``core_clk`` cycles. A pattern
-that breaks the rule loses that client's words and makes it resynchronize, as
-the interface specification describes.
+that breaks the rule overflows that client's eight-word queue. The words that
+do not fit are dropped and counted in DROP, the queue is emptied, and the
+client's write side loses delineation at its next GFP header and
+resynchronizes, as the interface specification describes.
 
 The three resets are active low and asserted asynchronously. Each is
 synchronized inside the block, and each can be asserted alone, at any time
-and in any order. A ``core_clk`` reset returns CTRL, LF_SCALE and LF_GAIN to
-their reset values, so software writes them again only if it uses other
-values.
+and in any order. Release them in any order as well: each domain waits for
+the others before it starts again.
+
+.. list-table:: What each reset alone does
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - The ODU pipeline, the word queues, the loop filter, the register file
+       and every client's write side are reset. Each read side sees its
+       write side go and flushes, so the client outputs send idles. CTRL,
+       LF_SCALE and LF_GAIN return to their reset values, and APB accesses
+       other than ID complete with PSLVERR until the reset has crossed back.
+   * - ``tx_rst_n``
+     - Every client's read side, phase accumulator and encoder are reset and
+       the outputs go low until release. The write sides see it and flush
+       their buffers and event slots, and writing restarts at the next
+       superblock after both sides are out of reset. APB is not affected.
+   * - ``apb_rst_n``
+     - The APB slave is reset and holds ``apb_pready`` low. The register file
+       and the data path keep running. A transfer that starts in the first
+       cycle after release is served.
 
 The APB slave does not use ``apb_penable``. It starts a transfer on any cycle
 with ``apb_psel`` high, which any APB3 master satisfies, and its
@@ -96,7 +144,7 @@ Pins
      - Order
    * - north
      - ``odu_*``, ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
-     - ODU pins and clock at the centre
+     - ODU pins and clock within 300 um of the centre
    * - north
      - ``scan_in``, ``scan_out``
      - each partition's chains above that partition
@@ -109,17 +157,18 @@ Pins
      - centre channel
    * - west
      - ``apb_*``
-     -
+     - on the band's stretch of the edge, above partition 0
 
 Power
 =====
 
 The supply pins are the ends of the TopMetal2 stripes on the west and east
 edges, one VDD and one VSS pair every 50.4 um, and the chip's grid must join
-every pin on both edges. The static IR-drop limit of 3% per rail
-is counted from the block's supply pins, and inside the block it is shared as
-1% for the top's TopMetal2 grid and 2% inside each partition. The drop of the
-chip's own grid up to the block pins is not part of it.
+every pin on both edges. The static IR-drop limit of 3% per rail is counted
+from the block's supply pins, and inside the block it is shared as 1% for the
+top's TopMetal2 grid and 2% inside each partition. The drop of the chip's own
+grid up to the block pins is not part of it. Inside the partition the drop is 0.056% of VDD (run r10). The top's was
+0.71% on the outline of run r09.
 
 Scan
 ====
@@ -129,8 +178,9 @@ with no lockup latches. Scan shift runs at 25 MHz on all three clock roots
 with ``scan_en`` and ``test_mode`` at 1, and ``test_mode`` also bypasses the
 reset synchronizers so that the reset pins act directly. In functional mode
 both must be held at 0. The SRAMs are disabled in scan test, and their BIST
-inputs are tied off. The flop counts are those of the chains stitched in
-runs r06 and r07.
+inputs are tied off. The flop counts below are those of the chains stitched in
+run r10. The top's nine ``core_clk`` chains are full, so a flop added at the top
+needs a tenth chain and a wider ``scan_in`` and ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -147,11 +197,11 @@ runs r06 and r07.
    * - 5\ *i*\ +2 to 5\ *i*\ +4
      - ``tx_clk``
      - partition *i* read sides
-     - 2,423
+     - 2,353
    * - 20 to 28
      - ``core_clk``
      - top level
-     - 8,912
+     - 8,960
    * - 29
      - ``apb_clk``
      - APB slave
@@ -160,8 +210,10 @@ runs r06 and r07.
 Hand-off
 ========
 
-The make flow builds the hand-off views from a checkout, and ``make handoff``
-collects them in ``build/handoff``.
+``make handoff`` builds the hand-off in ``build/handoff`` from each level's
+final database. It has one folder for each level (``galium_gmp`` and
+``client_pair``) and the clock schedule beside them. The partition's files
+are there for flat timing across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +222,82 @@ collects them in ``build/handoff``.
    * - View
      - Contents
    * - GDS
-     - the block with the four partition layouts in place
+     - the level's layout, the top with the four partition layouts in place
    * - LEF
      - outline, pins and blockages
    * - Liberty
-     - timing model of the block's ports at the slow and fast corners
+     - timing model of the level's ports at the slow, typical and fast
+       corners
    * - netlist
-     - Verilog netlist of both levels with scan inserted (``6_final.v``)
+     - Verilog netlist with scan inserted
    * - SPEF
-     - parasitics of both levels, one file a corner (slow with 12% more wire
-       capacitance than the nominal extraction, fast with 12% less)
+     - parasitics, one file a corner (slow with 12% more wire capacitance
+       than the nominal extraction, fast with 12% less)
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - constraints for ``func`` and ``shift``, standing alone
    * - clock schedule
-     - every deliberate clock offset, the path it serves and its size
+     - every deliberate clock offset, with the flat slack of the SRAM ports
+       and the one-cycle loops
 
-The clock schedule lists each deliberate offset of ``core_clk`` or ``tx_clk``
-with the path it serves, and each offset is confirmed by flat timing across
-the hierarchy. The schedule is empty: both trees are balanced. Flat timing of
-the routed design (run r09) finds the registers of each domain within
-0.6 ns at the slow corner (``core_clk`` 0.576 ns, ``tx_clk`` 0.454 ns) and
-meets setup in both modes. It misses hold by 0.006 ns on one top-level path
-at the fast corner, which is listed as open. An offset would be added only where flat
-timing showed a path that needs it, within 1.2 ns of the balanced tree.
+The project's SDCs count each port budget from the mean clock arrival at the
+level's registers, which a procedure of the sign-off installation works out on
+the built tree. The hand-off SDCs carry the result instead, so they stand
+alone. Each level's final netlist is loaded with its SPEF at the slow and fast
+corners (the top with the partitions' Liberty views, as sign-off times it),
+the mode's SDC is read, and OpenSTA's ``write_sdc`` writes it out again. Each
+budget names its reference register with ``-reference_pin``. Every pattern is
+expanded to the objects it matched, so a file fits only the netlist handed off
+with it. The target fails unless each file has no ``source`` line and no path
+into an installation, reads back without a warning in a fresh OpenSTA session
+with the netlist from the hand-off, and is written again unchanged. The top has
+no ``tx_clk`` register of its own, so its ``client_*`` budgets keep the clock
+pin as their reference.
+
+The SRAM views are the kit's own, with Liberty at all three corners. The
+kit's fast SRAM corner is characterized at -55 C and the cells' at -40 C, and
+the fast figures pair them. The top is timed at sign-off on the partitions'
+Liberty views, and flat timing on both netlists with each level's SPEF checks
+the views.
+
+Hold buffers
+============
+
+``make hold-table`` counts hold buffers on each level's final database and
+writes the Hold buffers report. A cell counts when hold repair named it
+``hold<N>`` in the clock tree, global route or ECO stage, or when it is an
+``sg13g2_dlygate`` delay cell, which synthesis never uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Hold buffers
+     - Area (um²)
+     - Standard cells (um²)
+     - Share
+     - Budget
+   * - ``client_pair`` (run r10)
+     - 129
+     - 2,106.5
+     - 456,158.3
+     - 0.46%
+     - 8%
+   * - ``galium_gmp`` (run r09, earlier outline)
+     - 2,394
+     - 39,093.1
+     - 1,021,244.1
+     - 3.83%
+     - 8%
+
+Known misses
+============
+
+- The top at this commit's outline has no sign-off run yet, and its flat
+  timing with the partitions is not measured. In run r09, on the earlier
+  outline, flat timing missed hold by 0.006 ns at the fast corner on one path
+  inside the top.
+- The interface specification lists four places where the RTL's behaviour
+  is narrower than the wording of the specification (slot retirement at a
+  distance of 32 superblocks, a tagged message that can leave uncorrected
+  when the reader is right behind the writer, LF_SCALE read during the
+  multiply, and the fill level for one to eight cycles after a flush).

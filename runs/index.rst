@@ -148,3 +148,63 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,021,244 (standard cells)
+   * - r10
+     - ca73246
+     - client_pair
+     - GDS, full sign-off (SIGNOFF PASS)
+     - +0.537 (sign-off, func slow)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 456,158 (standard cells)
+   * - r10, attempt 1
+     - a0c1b60
+     - galium_gmp
+     - global route, failed
+     - +0.091 (tree)
+     - 0
+     - -
+     - 5,597
+     - -
+     - -
+   * - r10, attempt 2
+     - 988521e with the word queues fenced above their pairs
+     - galium_gmp
+     - global placement, diverged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r10, attempt 3
+     - 988521e with place density 0.72
+     - galium_gmp
+     - global route, failed
+     - -
+     - -
+     - -
+     - 8,088
+     - -
+     - -
+   * - r10, attempt 4
+     - 988521e with the router's adjustments before placement
+     - galium_gmp
+     - global route, failed
+     - -
+     - -
+     - -
+     - 12,235
+     - -
+     - -
+   * - r10, attempt 5
+     - 988521e with Metal3 keeping 15% in reserve
+     - galium_gmp
+     - global route, failed
+     - -
+     - -
+     - -
+     - 856
+     - -
+     - -
