@@ -174,9 +174,19 @@ On the extracted wires ``core_clk`` missed setup by 3.183 ns at 53 endpoints
 and hold by 0.049 ns. The ECO fixed 430 slew and 458 capacitance violations
 with 543 buffers, brought setup to +0.340 ns on its estimate and hold to
 +0.080 ns with 267 hold buffers, and then routed every signal again. That
-reroute took 1 hour 45 minutes, and its first antenna round was still routing when this
-record was written, so the top has no final database, sign-off run, flat
-timing or strict antenna run at this commit yet.
+reroute took 1 hour 45 minutes and left no violation. Its first antenna round
+then placed 289 diodes for 147 nets, after which detailed routing started
+from 17,223 violations and was at 379 after ten iterations of about ten
+minutes each when this record was written. So the top has no final
+database, sign-off run, flat timing or strict antenna run at this commit
+yet.
+
+In run r09 the ECO's antenna rounds repaired 125, 15 and 3 nets with short
+reroutes. Here the diodes go into a band that holds about 68% by then, so we
+expect the legalizer moved many neighbours and the router started again on
+much of the band. Repairing antennas in the ECO before its full reroute,
+rather than after it, would leave one routing pass. This is reasoning from
+the violation counts, not a measured cause.
 
 Not checked
 -----------
