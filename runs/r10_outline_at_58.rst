@@ -182,7 +182,8 @@ database, sign-off run, flat timing or strict antenna run at this commit
 yet.
 
 In run r09 the ECO's antenna rounds repaired 125, 15 and 3 nets with short
-reroutes. Here the diodes go into a band that holds about 68% by then, so we
+reroutes. Here the diodes go into rows that are 72% full by then (1,022,538 um² of
+cells in the band and margin after routing), so we
 expect the legalizer moved many neighbours and the router started again on
 much of the band. Repairing antennas in the ECO before its full reroute,
 rather than after it, would leave one routing pass. This is reasoning from
