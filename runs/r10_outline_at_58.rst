@@ -176,8 +176,9 @@ with 543 buffers, brought setup to +0.340 ns on its estimate and hold to
 +0.080 ns with 267 hold buffers, and then routed every signal again. That
 reroute took 1 hour 45 minutes and left no violation. Its first antenna round
 then placed 289 diodes for 147 nets, after which detailed routing started
-from 17,223 violations and was at 379 after ten iterations of about ten
-minutes each when this record was written. So the top has no final
+from 17,223 violations. It was at 379 after ten iterations of about ten
+minutes each and at 137 after thirteen, the last taking 20 minutes, when
+this record was written, so it was not converging within the session. So the top has no final
 database, sign-off run, flat timing or strict antenna run at this commit
 yet.
 
