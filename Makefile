@@ -246,29 +246,29 @@ $(TOP)/6_4_eco.odb: $(TOP)/stamp/eco
 # Last setup misses, by sizing on the routed database
 # flow/eco_timing.tcl sizes and starts flow/eco_timing_route.tcl, which routes
 # the changes in a session of its own.
-$(TOP)/stamp/eco_timing: flow/eco_timing.tcl flow/eco_timing_route.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco.odb
+$(TOP)/stamp/eco_timing: flow/eco_timing.tcl flow/eco_timing_route.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco.odb
 	$(stamp)
 $(TOP)/6_4_eco_timing.odb: $(TOP)/stamp/eco_timing
 	$(call timed,eco_timing,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco_timing.log flow/eco_timing.tcl)
 
+# Clock slew at the typical corner on the extracted wires, which the other
+# stages don't time; with no clock pin over its target it changes nothing
+$(TOP)/stamp/eco_clock: flow/eco_clock.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(PAIR)/views/client_pair_typ.lib $(TOP)/6_4_eco_timing.odb
+	$(stamp)
+$(TOP)/6_4_eco_clock.odb: $(TOP)/stamp/eco_clock
+	$(call timed,eco_clock,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco_clock.log flow/eco_clock.tcl)
+
 # Diodes for the last antenna misses, in free sites by the gates, with no
-# cell moved
-$(TOP)/stamp/eco_antenna: flow/eco_antenna.tcl $(TOP_CORNERS) $(TOP)/6_4_eco_timing.odb
+# cell moved, in up to three rounds
+$(TOP)/stamp/eco_antenna: flow/eco_antenna.tcl flow/reroute.tcl $(TOP_CORNERS) $(TOP)/6_4_eco_clock.odb
 	$(stamp)
 $(TOP)/6_4_eco_antenna.odb: $(TOP)/stamp/eco_antenna
 	$(call timed,eco_antenna,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco_antenna.log flow/eco_antenna.tcl)
 
-# The band's lowest rails joined to the grid where no signal wire is in the
-# way (a database edit alone, with no routing)
-$(TOP)/stamp/eco_grid: flow/eco_grid.py $(TOP)/6_4_eco_antenna.odb
-	$(stamp)
-$(TOP)/6_4_eco_grid.odb: $(TOP)/stamp/eco_grid
-	$(call timed,eco_grid,LEVEL=galium_gmp openroad -python -no_init -no_splash -exit flow/eco_grid.py 2>&1 | tee $(TOP)/log/6_4_eco_grid.log)
-
-$(TOP)/stamp/final: flow/final.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco_grid.odb
+$(TOP)/stamp/final: flow/final.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco_antenna.odb
 	$(stamp)
 $(TOP)/6_final.odb $(TOP)/6_final.def: $(TOP)/stamp/final
-	$(call timed,final,LEVEL=galium_gmp FINAL_FROM=6_4_eco_grid.odb $(OPENROAD) -log $(TOP)/log/6_final.log flow/final.tcl)
+	$(call timed,final,LEVEL=galium_gmp FINAL_FROM=6_4_eco_antenna.odb $(OPENROAD) -log $(TOP)/log/6_final.log flow/final.tcl)
 
 # Each partition's layout comes from its own GDS.
 $(TOP)/stamp/gds: flow/stream.py $(TOP)/6_final.def $(PAIR)/views/client_pair.lef $(PAIR)/6_final.gds

@@ -80,6 +80,130 @@ foreach pin $tx_pins {
     puts [format "%s: %d buffers, %.3f ns" $pin $count [slow_latency $pin]]
 }
 
+# Clock-pin slew
+# Sign-off holds every register's clock pin to 150 ps at the typical
+# corner, which this flow doesn't load. In the kit's tables the slow
+# corner's output slews are about 1.55 times the typical's (sg13g2_buf_2
+# and sg13g2_buf_8 at equal load and input slew), and run r12's routed top
+# had ten pins at 152 to 172 ps typical behind two buf_2 balance buffers and
+# one buf_8 leaf buffer. A buffer whose register clock pins see more than
+# clock_pin_slew at slow on the placement estimate (0.2 ns, about 130 ps
+# typical, leaving room for the routed wires) is sized up one step at a
+# time until none does or it is a buf_16. The partitions' clock pins are
+# judged inside their own views.
+set clock_pin_slew 0.2
+set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+proc clock_pin_slews {pins} {
+    # brings the timing up to date after a change
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        set worst [expr {max($worst, 1e9 * max([$vertex slew rise max], [$vertex slew fall max]))}]
+    }
+    return $worst
+}
+
+# Where the largest buffer is not enough, the net's wire is the cause: the
+# builder left run r12's leaf 137 with eight sinks from 18 to 1,225 um, two
+# of them 800 um from the rest. Its loads are then split at the widest gap
+# along the net's longer side, and each side gets an sg13g2_buf_8 at its
+# centre.
+set split_count 0
+proc split_clock_loads {stage inst} {
+    global split_count
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]]
+    set points {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $pin $x $y]
+    }
+    if {[llength $points] < 2} {
+        puts "$stage clock slew: [$inst getName] drives one load over the bound"
+        return
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set cut 0
+    set widest -1
+    for {set k 0} {$k < [llength $points] - 1} {incr k} {
+        set gap [expr {[lindex $points [expr {$k + 1}] $axis] - [lindex $points $k $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $k
+        }
+    }
+    foreach group [list [lrange $points 0 $cut] [lrange $points [expr {$cut + 1}] end]] {
+        set sum_x 0
+        set sum_y 0
+        foreach point $group {
+            incr sum_x [lindex $point 1]
+            incr sum_y [lindex $point 2]
+        }
+        set location [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins [lmap point $group {lindex $point 0}] \
+            -location $location -buffer_name clock_slew_split$split_count -net_name clock_slew_split_net$split_count
+        puts [format "%s clock slew: clock_slew_split%d at (%.1f, %.1f) takes %d loads of %s" $stage $split_count \
+            {*}$location [llength $group] [$inst getName]]
+        incr split_count
+    }
+    estimate_parasitics -placement
+}
+
+proc size_clock_drivers {stage} {
+    global block clock_pin_slew clock_sizes
+    set db [ord::get_db]
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[clock_pin_slews [list $pin]] <= $clock_pin_slew} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set driver ""
+        foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set driver $candidate
+        }
+        if {$driver eq ""} {
+            error "no driver for the clock pin [get_full_name $pin]"
+        }
+        dict lappend drivers [get_full_name [$driver instance]] $pin
+    }
+    dict for {name pins} $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "no instance $name to size"
+        }
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $clock_sizes $master]
+        if {$index < 0} {
+            puts [format "%s clock slew: %s (%s) drives clock pins at %.3f ns and is no buffer that this step sizes" \
+                $stage $name $master [clock_pin_slews $pins]]
+            continue
+        }
+        set before [clock_pin_slews $pins]
+        while {[clock_pin_slews $pins] > $clock_pin_slew && $index < [llength $clock_sizes] - 1} {
+            incr index
+            replace_cell [get_cells [$inst getName]] [lindex $clock_sizes $index]
+        }
+        puts [format "%s clock slew: %s from %s to %s, %.3f to %.3f ns" $stage $name $master \
+            [lindex $clock_sizes $index] $before [clock_pin_slews $pins]]
+        if {[clock_pin_slews $pins] > $clock_pin_slew} {
+            # the resizer's parasitics must be current before a buffer goes in
+            estimate_parasitics -placement
+            split_clock_loads $stage $inst
+        }
+    }
+    puts [format "%s clock slew: %d drivers over %.3f ns at slow" $stage [dict size $drivers] $clock_pin_slew]
+}
+
 # core_clk balance
 # Each clock gate in the band heads a small tree of its own, and the builder
 # balances those trees only coarsely: the band's registers landed 0.63 ns
@@ -117,6 +241,7 @@ proc view_internal_latency {clock} {
     return $value
 }
 
+size_clock_drivers tree
 set latest 0.0
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set latest [expr {max($latest, [dict get $corners slow] * 1e9)}]
@@ -155,6 +280,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         incr buffer_count
     }
     estimate_parasitics -placement
+    size_clock_drivers "balance pass $pass"
 }
 puts [format "core_clk: latest register %.3f ns, %d balance buffers" $latest $buffer_count]
 foreach name $partition_names {
@@ -200,6 +326,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+size_clock_drivers repaired
 global_connect
 detailed_placement -max_displacement {1200 400}
 optimize_mirroring

@@ -9,14 +9,19 @@
 # cumulative ratio from 200 to over 3,200) into the nearest free sites of
 # the gate's row or the rows next to it, and routes again only the nets of
 # those gates and every net at the top's ports and the partitions' pins.
-# The router can't read back its own wires at those pins in a new session
-# (DRT-1010, run r11), and no global routing runs here, so every other net
-# keeps its wires and guides.
+# (flow/reroute.tcl says why those). No global routing runs here, so every
+# other net keeps its wires and guides. In run r12 that reroute left three
+# nets over the ratio, rerouted with long Metal3 wires and not checked
+# again, so the stage now repeats: while the router's check finds pins over
+# the ratio, up to three rounds in all, each puts a diode by every such pin
+# and routes again. Pins still over after the last round stay in
+# 6_4_eco_antenna.rpt for sign-off to judge.
 
 source flow/load.tcl
 source flow/corners.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
-load_corners 6_4_eco_timing.odb
+load_corners 6_4_eco_clock.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,33 +29,32 @@ set diode [$db findMaster sg13g2_antennanp]
 set diode_width [$diode getWidth]
 
 # Pins over the ratio
-set before_report [file join $build_dir 6_4_eco_antenna_before.rpt]
-check_antennas -report_file $before_report
 # The report lists every pin of a net over the ratio, and marks each broken
 # rule (VIOLATED) under the pin and layer it concerns.
-set pins {}
-set net_name ""
-set pin ""
-set file [open $before_report]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-        set net_name $name
-        set pin ""
-    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
-        if {$net_name eq ""} {
-            error "eco_antenna: pin $name before any net in $before_report"
+proc antenna_pins {report} {
+    set pins {}
+    set net_name ""
+    set pin ""
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net_name $name
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> name]} {
+            if {$net_name eq ""} {
+                error "eco_antenna: pin $name before any net in $report"
+            }
+            set pin $name
+        } elseif {[string match *(VIOLATED)* $line]} {
+            if {$pin eq ""} {
+                error "eco_antenna: a broken rule before any pin in $report"
+            }
+            lappend pins [list $net_name $pin]
         }
-        set pin $name
-    } elseif {[string match *(VIOLATED)* $line]} {
-        if {$pin eq ""} {
-            error "eco_antenna: a broken rule before any pin in $before_report"
-        }
-        lappend pins [list $net_name $pin]
     }
+    close $file
+    return [lsort -unique $pins]
 }
-close $file
-set pins [lsort -unique $pins]
-puts "ECO antenna: [llength $pins] pins over the ratio"
 
 # Rows and what occupies them
 set rows [dict create]
@@ -142,86 +146,80 @@ proc free_spot {px py search rows_away} {
     return $best
 }
 
-set nets [dict create]
-set count 0
-foreach entry $pins {
-    lassign $entry net_name pin
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set term [string range $pin [expr {$slash + 1}] end]
-    # names as the database holds them, or with the report's escapes taken out
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        error "eco_antenna: no instance $inst_name"
-    }
-    set iterm [$inst findITerm $term]
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $net_name]]
-        set net_name [$net getName]
-    }
-    if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] ne $net} {
-        error "eco_antenna: $pin is not on $net_name"
-    }
-    set box [$iterm getBBox]
-    set px [expr {([$box xMin] + [$box xMax]) / 2}]
-    set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set spot [free_spot $px $py [expr {round(20.0 * $dbu)}] 2]
-    if {$spot eq ""} {
-        set spot [free_spot $px $py [expr {round(60.0 * $dbu)}] 6]
-    }
-    if {$spot eq ""} {
-        error "eco_antenna: no free site within 60 um of $pin"
-    }
-    lassign $spot x y orient
-    set name eco_diode_$count
-    incr count
-    set new [odb::dbInst_create $block $diode $name]
-    $new setOrient $orient
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-    [$new findITerm A] connect $net
-    dict lappend occupied $y [list $x [expr {$x + $diode_width}]]
-    dict set nets $net_name 1
-    puts [format "ECO antenna: %s at (%.2f, %.2f) for %s, %.2f um away" $name \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin \
-        [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
-}
-global_connect
-check_placement -verbose
-
-# Nets routed again
-proc add_net {net} {
-    upvar nets nets
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-    }
-}
-if {$count > 0} {
-    foreach bterm [$block getBTerms] {
-        add_net [$bterm getNet]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach iterm [$inst getITerms] {
-                add_net [$iterm getNet]
-            }
+# One diode by each pin, in the nearest free site; returns the nets
+set diode_count 0
+proc place_diodes {pins} {
+    global block dbu diode diode_width occupied diode_count
+    set nets [dict create]
+    foreach entry $pins {
+        lassign $entry net_name pin
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set term [string range $pin [expr {$slash + 1}] end]
+        # names as the database holds them, or with the report's escapes taken out
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
         }
+        if {$inst eq "NULL"} {
+            error "eco_antenna: no instance $inst_name"
+        }
+        set iterm [$inst findITerm $term]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $net_name]]
+            set net_name [$net getName]
+        }
+        if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] ne $net} {
+            error "eco_antenna: $pin is not on $net_name"
+        }
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set spot [free_spot $px $py [expr {round(20.0 * $dbu)}] 2]
+        if {$spot eq ""} {
+            set spot [free_spot $px $py [expr {round(60.0 * $dbu)}] 6]
+        }
+        if {$spot eq ""} {
+            error "eco_antenna: no free site within 60 um of $pin"
+        }
+        lassign $spot x y orient
+        set name eco_diode_$diode_count
+        incr diode_count
+        set new [odb::dbInst_create $block $diode $name]
+        $new setOrient $orient
+        $new setLocation $x $y
+        $new setPlacementStatus PLACED
+        [$new findITerm A] connect $net
+        dict lappend occupied $y [list $x [expr {$x + $diode_width}]]
+        dict set nets $net_name 1
+        puts [format "ECO antenna: %s at (%.2f, %.2f) for %s, %.2f um away" $name \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $pin \
+            [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
     }
+    return [dict keys $nets]
 }
-foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# Rounds
+set report [file join $build_dir 6_4_eco_antenna_before.rpt]
+check_antennas -report_file $report
+set drc_report [file join $build_dir 6_4_eco_antenna_drc.rpt]
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [antenna_pins $report]
+    puts "ECO antenna round $round: [llength $pins] pins over the ratio"
+    if {[llength $pins] == 0} {
+        break
     }
+    set first $diode_count
+    set nets [place_diodes $pins]
+    global_connect
+    check_placement -verbose
+    set count [reroute_nets $nets $drc_report]
+    puts "ECO antenna round $round: [expr {$diode_count - $first}] diodes, $count nets routed again"
+    set report [file join $build_dir 6_4_eco_antenna_round$round.rpt]
+    check_antennas -report_file $report
 }
-puts "ECO antenna: $count diodes, [dict size $nets] nets routed again"
-if {$count > 0} {
-    detailed_route -output_drc [file join $build_dir 6_4_eco_antenna_drc.rpt] -verbose 1
-}
-check_antennas -report_file [file join $build_dir 6_4_eco_antenna.rpt]
+file copy -force $report [file join $build_dir 6_4_eco_antenna.rpt]
+puts "ECO antenna: $diode_count diodes, [llength [antenna_pins $report]] pins over the ratio left"
 
 save_stage 6_4_eco_antenna.odb

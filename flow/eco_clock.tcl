@@ -4,13 +4,16 @@
 # corner. After the ECO's full reroute, run r12's top had ten clock pins over
 # it (152 to 172 ps) on three leaf nets of the tree, which the flow's own
 # repairs, at the slow and fast corners with their own limits, did not see.
-# This stage times the typical corner on the extracted wires, sizes up the
-# buffer that drives each leaf net with a sink over target_slew until every
-# sink is under it (or the largest buffer is reached), legalizes with every
-# other cell locked, and routes again only the resized buffers' nets and the
-# nets at the top's ports and the partitions' pins (which the router can't
-# read back in a new session, DRT-1010, run r11). The target keeps 5 ps from
-# the limit: the flow's extraction gave the same 171.9 ps as sign-off on the
+# The tree stage now sizes the clock drivers against a slow-corner bound on
+# the placement estimate (flow/cts_top.tcl, "Clock-pin slew"); this stage
+# times the typical corner itself on the extracted wires of the routed top,
+# and sizes up the buffer that drives each leaf net with a sink over
+# target_slew until every sink is under it (or the largest buffer is
+# reached). It legalizes with every other cell locked, and routes again only
+# the resized buffers' nets and the nets at the top's ports and the
+# partitions' pins (flow/reroute.tcl). With no sink over the target it
+# changes nothing and routes nothing. The target keeps 5 ps from the limit:
+# the flow's extraction gave the same 171.9 ps as sign-off on run r12's
 # worst pin. A leaf buffer of sg13g2_buf_8 had no room for sg13g2_buf_16
 # within 15 um, and the legalizer put it 55 um away, so a resized buffer may
 # move up to 60 um here. Its nets are routed again from their old guides,
@@ -18,6 +21,7 @@
 
 source flow/load.tcl
 source flow/spef.tcl
+source flow/reroute.tcl
 set ::clock_tree_built 1
 set target_slew 0.145
 set max_shift 60.0
@@ -33,7 +37,7 @@ foreach block_name $block_views {
 foreach file [liberty_files typ] {
     read_liberty -corner typ $file
 }
-read_db [file join $build_dir 6_4_eco_antenna.odb]
+read_db [file join $build_dir 6_4_eco_timing.odb]
 read_constraints
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set block [ord::get_db_block]
@@ -152,40 +156,8 @@ foreach inst [$block getInsts] {
 }
 
 # Nets routed again
-set nets [dict create]
-proc add_net {net} {
-    upvar nets nets
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] 1
-    }
-}
-foreach name $resized {
-    foreach iterm [[$block findInst $name] getITerms] {
-        add_net [$iterm getNet]
-    }
-}
-if {[llength $resized] > 0} {
-    foreach bterm [$block getBTerms] {
-        add_net [$bterm getNet]
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach iterm [$inst getITerms] {
-                add_net [$iterm getNet]
-            }
-        }
-    }
-}
-foreach name [dict keys $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO clock: [llength $resized] buffers resized, [dict size $nets] nets routed again"
-if {[llength $resized] > 0} {
-    detailed_route -output_drc [file join $build_dir 6_4_eco_clock_drc.rpt] -verbose 1
-}
+set count [reroute_nets [instance_nets $resized] [file join $build_dir 6_4_eco_clock_drc.rpt]]
+puts "ECO clock: [llength $resized] buffers resized, $count nets routed again"
 check_antennas -report_file [file join $build_dir 6_4_eco_clock_antenna.rpt]
 
 save_stage 6_4_eco_clock.odb

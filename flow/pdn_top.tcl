@@ -46,16 +46,22 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 pdngen
 
 # Lowest band rail
-# pdngen stops the band's TopMetal1 straps 3.28 um above the partitions, and
-# so misses the band's lowest VDD rail, which then reached the grid only in
-# the channels and dropped 2.4% at the strip's ends. Each strap is taken down
-# to TopMetal1's spacing above the partitions and gets the via stack of the
-# next rail of its net, moved down to the missed rail.
+# pdngen stops each band TopMetal1 strap at the first rail of its own net
+# that it can reach above the partitions, so the band's lowest rail of the
+# other net gets no strap: on an earlier outline that was VDD (2.4% drop at
+# the strip's ends), on run r12's it was VSS, whose straps ended 7.2 um
+# above a rail at 789.80 um, and the drop on that rail was 2.04% against the
+# top's 1%. For each net, every band strap that ends above the net's lowest
+# rail is taken down to TopMetal1's spacing above the partitions, and gets
+# the via stack of the lowest rail that it does reach, moved down to the
+# missed rail. A net whose lowest rail still meets no strap stops the stage.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
 set partition_top [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]
 set strap_bottom [expr {$partition_top + [$top_metal getSpacing]}]
 set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set added 0
+# pdngen's straps end within one or two row pairs of the partitions; four
+# leave room for either net.
+set strap_window [expr {4 * $row_pair}]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set rails {}
@@ -66,38 +72,63 @@ foreach net_name {VDD VSS} {
             if {[$box isVia]} {
                 lappend vias $box
             } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
-                lappend rails $box
-            } elseif {[$box getTechLayer] eq $top_metal && [$box yMin] > $partition_top && [$box yMin] < $partition_top + $row_pair} {
+                if {[$box yMin] >= $strap_bottom} {
+                    lappend rails $box
+                }
+            } elseif {[$box getTechLayer] eq $top_metal && [$box yMin] > $partition_top
+                      && [$box yMin] < $partition_top + $strap_window} {
                 lappend straps [list $swire $box]
             }
         }
     }
+    if {[llength $rails] == 0 || [llength $straps] == 0} {
+        error "no $net_name rail or band strap above the partitions"
+    }
+    set lowest [tcl::mathfunc::min {*}[lmap rail $rails {$rail yMin}]]
+    set rail_ys [lsort -integer -unique [lmap rail $rails {$rail yMin}]]
+    set added 0
+    set joined 0
     foreach strap $straps {
         lassign $strap swire box
-        foreach rail $rails {
-            if {[$rail yMin] < $strap_bottom || [$rail yMax] > [$box yMin]} {
-                continue
-            }
-            set stack {}
-            foreach via $vias {
-                lassign [$via getViaXY] x y
-                if {$x > [$box xMin] && $x < [$box xMax] && abs($y - [$rail yMin] - $row_pair) < $row_pair / 2
-                    && [[[$via getBlockVia] getTopLayer] getName] ne "TopMetal2"} {
-                    lappend stack $via
-                }
-            }
-            if {[llength $stack] == 0} {
-                error "no via stack on the $net_name rail above [$rail yMin]"
-            }
-            odb::dbSBox_create $swire $top_metal [$box xMin] $strap_bottom [$box xMax] [$box yMin] STRIPE
-            foreach via $stack {
-                lassign [$via getViaXY] x y
-                odb::dbSBox_create $swire [$via getBlockVia] $x [expr {$y - $row_pair}] STRIPE
-            }
-            incr added
+        if {[$box yMin] <= $lowest} {
+            incr joined
+            continue
         }
+        # the lowest rail that the strap reaches, and its via stack
+        set reached ""
+        foreach y $rail_ys {
+            if {$y >= [$box yMin]} {
+                set reached $y
+                break
+            }
+        }
+        if {$reached eq ""} {
+            error "the $net_name strap at [$box xMin] reaches no rail"
+        }
+        set stack {}
+        foreach via $vias {
+            lassign [$via getViaXY] x y
+            if {$x > [$box xMin] && $x < [$box xMax] && abs($y - $reached) < $row_pair / 2
+                && [[[$via getBlockVia] getTopLayer] getName] ne "TopMetal2"} {
+                lappend stack $via
+            }
+        }
+        if {[llength $stack] == 0} {
+            error "no via stack on the $net_name rail at $reached under the strap at [$box xMin]"
+        }
+        odb::dbSBox_create $swire $top_metal [$box xMin] $strap_bottom [$box xMax] [$box yMin] STRIPE
+        foreach via $stack {
+            lassign [$via getViaXY] x y
+            odb::dbSBox_create $swire [$via getBlockVia] $x [expr {$y - ($reached - $lowest)}] STRIPE
+        }
+        incr added
+        incr joined
+    }
+    puts [format "Lowest band rail: %s at %.2f um, %d straps taken down to %.2f um, %d of %d straps reach it" \
+        $net_name [expr {double($lowest) / $dbu}] $added [expr {double($strap_bottom) / $dbu}] $joined [llength $straps]]
+    if {$joined < [llength $straps]} {
+        error "$net_name: [expr {[llength $straps] - $joined}] band straps miss the lowest rail"
     }
 }
-puts "Lowest band rail: $added straps taken down to [expr {double($strap_bottom) / $dbu}] um"
 
 save_stage 4_pdn.odb
