@@ -202,6 +202,11 @@ proc size_clock_drivers {stage} {
         }
     }
     puts [format "%s clock slew: %d drivers over %.3f ns at slow" $stage [dict size $drivers] $clock_pin_slew]
+    # A resized cell leaves the resizer's parasitics stale, and the next
+    # insert_buffer then stops with EST-0104.
+    if {[dict size $drivers] > 0} {
+        estimate_parasitics -placement
+    }
 }
 
 # core_clk balance
