@@ -84,14 +84,17 @@ foreach pin $tx_pins {
 # Sign-off holds every register's clock pin to 150 ps at the typical
 # corner, which this flow doesn't load. In the kit's tables the slow
 # corner's output slews are about 1.55 times the typical's (sg13g2_buf_2
-# and sg13g2_buf_8 at equal load and input slew), and run r12's routed top
-# had ten pins at 152 to 172 ps typical behind two buf_2 balance buffers and
-# one buf_8 leaf buffer. A buffer whose register clock pins see more than
-# clock_pin_slew at slow on the placement estimate (0.2 ns, about 130 ps
-# typical, leaving room for the routed wires) is sized up one step at a
-# time until none does or it is a buf_16. The partitions' clock pins are
-# judged inside their own views.
-set clock_pin_slew 0.2
+# and sg13g2_buf_8 at equal load and input slew), but the routed wires add
+# more than the placement estimate: on run r12's databases the balance
+# buffer core_clk_balance_6924401 read 0.207 ns at slow on the estimate here
+# and 172 ps typical on the routed wires, and the ten pins over 150 ps sat
+# behind two buf_2 balance buffers and one buf_8 leaf buffer. A buffer whose
+# register clock pins see more than clock_pin_slew at slow on the estimate
+# (0.16 ns, about 133 ps typical routed at that ratio) is sized up one step
+# at a time until none does or it is a buf_16. The partitions' clock pins
+# are judged inside their own views, and flow/eco_clock.tcl times the
+# typical corner itself on the routed top.
+set clock_pin_slew 0.16
 set clock_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 proc clock_pin_slews {pins} {
