@@ -244,16 +244,16 @@ $(TOP)/6_4_eco.odb: $(TOP)/stamp/eco
 	$(call timed,eco,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco.log flow/eco.tcl)
 
 # Last setup misses, by sizing on the routed database
-# flow/eco_timing.tcl sizes and starts flow/eco_timing_route.tcl, which routes
+# flow/eco_timing.tcl sizes and starts flow/eco_route.tcl, which routes
 # the changes in a session of its own.
-$(TOP)/stamp/eco_timing: flow/eco_timing.tcl flow/eco_timing_route.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco.odb
+$(TOP)/stamp/eco_timing: flow/eco_timing.tcl flow/eco_route.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_4_eco.odb
 	$(stamp)
 $(TOP)/6_4_eco_timing.odb: $(TOP)/stamp/eco_timing
 	$(call timed,eco_timing,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco_timing.log flow/eco_timing.tcl)
 
 # Clock slew at the typical corner on the extracted wires, which the other
 # stages don't time; with no clock pin over its target it changes nothing
-$(TOP)/stamp/eco_clock: flow/eco_clock.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(PAIR)/views/client_pair_typ.lib $(TOP)/6_4_eco_timing.odb
+$(TOP)/stamp/eco_clock: flow/eco_clock.tcl flow/eco_route.tcl flow/reroute.tcl flow/spef.tcl $(TOP_CORNERS) $(PAIR)/views/client_pair_typ.lib $(TOP)/6_4_eco_timing.odb
 	$(stamp)
 $(TOP)/6_4_eco_clock.odb: $(TOP)/stamp/eco_clock
 	$(call timed,eco_clock,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco_clock.log flow/eco_clock.tcl)

@@ -11,7 +11,8 @@
 # target_slew until every sink is under it (or the largest buffer is
 # reached). It legalizes with every other cell locked, and routes again only
 # the resized buffers' nets and the nets at the top's ports and the
-# partitions' pins (flow/reroute.tcl). With no sink over the target it
+# partitions' pins, in a session of its own (flow/eco_route.tcl and
+# flow/reroute.tcl). With no sink over the target it
 # changes nothing and routes nothing. The target keeps 5 ps from the limit:
 # the flow's extraction gave the same 171.9 ps as sign-off on run r12's
 # worst pin. A leaf buffer of sg13g2_buf_8 had no room for sg13g2_buf_16
@@ -21,7 +22,6 @@
 
 source flow/load.tcl
 source flow/spef.tcl
-source flow/reroute.tcl
 set ::clock_tree_built 1
 set target_slew 0.145
 set max_shift 60.0
@@ -155,9 +155,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Nets routed again
-set count [reroute_nets [instance_nets $resized] [file join $build_dir 6_4_eco_clock_drc.rpt]]
-puts "ECO clock: [llength $resized] buffers resized, $count nets routed again"
-check_antennas -report_file [file join $build_dir 6_4_eco_clock_antenna.rpt]
+# The changes go to a routing session of its own
+# Routed in this session, after its extraction, the nets started from
+# 849,821 violations (run r13's trial on run r12's database), so a new
+# session reads the database that this one started from, takes the
+# resized cells and routes (flow/eco_route.tcl).
+set changes [file join $build_dir 6_4_eco_clock_changes.tcl]
+set out [open $changes w]
+puts $out "# Clock buffers resized by flow/eco_clock.tcl: name, cell, x, y, orientation (generated)"
+foreach name $resized {
+    set inst [$block findInst $name]
+    puts $out [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+close $out
+puts "ECO clock: [llength $resized] buffers resized"
 
-save_stage 6_4_eco_clock.odb
+set openroad [list openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+    -log [file join $build_dir log 6_4_eco_clock_route.log] flow/eco_route.tcl]
+exec env CHANGES=$changes ROUTE_FROM=6_4_eco_timing.odb ROUTE_STAGE=6_4_eco_clock {*}$openroad >@ stdout 2>@ stderr

@@ -133,5 +133,5 @@ foreach name $resized {
 close $out
 
 set openroad [list openroad -no_init -no_splash -exit -threads $::env(THREADS) \
-    -log [file join $build_dir log 6_4_eco_timing_route.log] flow/eco_timing_route.tcl]
-exec env CHANGES=$changes {*}$openroad >@ stdout 2>@ stderr
+    -log [file join $build_dir log 6_4_eco_timing_route.log] flow/eco_route.tcl]
+exec env CHANGES=$changes ROUTE_FROM=6_4_eco.odb ROUTE_STAGE=6_4_eco_timing {*}$openroad >@ stdout 2>@ stderr
