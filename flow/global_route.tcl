@@ -153,8 +153,9 @@ repair_timing -hold -hold_margin 0.1
 # The band's routes have little slack: in run r13 the first routing needed
 # 24 of its 30 extra iterations to clear overflow (in the word queues' rows
 # and the south margin), and the routes of the repaired nets then stopped
-# with GRT-0232. They may therefore leave a few gcells over capacity, which
-# the report lists and detailed routing resolves; the count is printed.
+# with GRT-0232. They may therefore leave gcells over capacity, which the
+# report lists for detailed routing to resolve; the count is printed (none
+# in run r13).
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 check_placement -verbose
@@ -170,7 +171,9 @@ if {[file exists $repair_report]} {
 puts "Repaired routes: $overflow_gcells gcells over capacity"
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5
+# The diodes' routes, like the repaired nets' above, may leave gcells over
+# capacity (GRT-0232 in run r13 otherwise).
+repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
 check_placement -verbose
 check_antennas -report_file [file join $build_dir 6_2_antenna.rpt]
 
