@@ -161,6 +161,12 @@ if {$top_level} {
             break
         }
         remove_buffers {*}$removed
+        # The merged net gets its global route before the next pass: removing
+        # the next buffer of a chain from a net without one stopped the
+        # router with GRT-0703 (run r13). Every net is routed again below,
+        # so the guides that this rewrites are not kept.
+        global_route -end_incremental -allow_congestion
+        global_route -start_incremental
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner [corner_spef $spef $corner]
