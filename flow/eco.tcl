@@ -146,27 +146,30 @@ proc delay_buffers {pin} {
     return $chain
 }
 
+# The buffers go in one removal: removing a chain's next buffer in a
+# second pass, from a net that the first pass had merged, stopped the global
+# router with GRT-0703 (run r13), also with the merged net routed in
+# between. Each late pin's chain therefore loses, from the root side, as
+# many buffers as its measured buffer delays say bring it within 0.2 ns of
+# the earliest pin, and the pins' latencies are reported after.
 if {$top_level} {
     set tx_pins [lmap name $partition_names {string cat $name /tx_clk}]
-    for {set pass 0} {$pass < 8} {incr pass} {
-        set earliest [tcl::mathfunc::min {*}[lmap pin $tx_pins {slow_latency $pin}]]
-        set removed {}
-        foreach pin $tx_pins {
-            set chain [delay_buffers $pin]
-            if {[slow_latency $pin] > $earliest + 0.2 && [llength $chain] > 0} {
-                lappend removed [lindex $chain 0]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $tx_pins {slow_latency $pin}]]
+    set removed {}
+    foreach pin $tx_pins {
+        set latency [slow_latency $pin]
+        foreach cell [delay_buffers $pin] {
+            if {$latency <= $earliest + 0.2} {
+                break
             }
+            set delay [expr {[slow_latency $cell/X] - [slow_latency $cell/A]}]
+            puts [format "%s: %.3f ns, %s removed (%.3f ns)" $pin $latency $cell $delay]
+            lappend removed $cell
+            set latency [expr {$latency - $delay}]
         }
-        if {[llength $removed] == 0} {
-            break
-        }
+    }
+    if {[llength $removed] > 0} {
         remove_buffers {*}$removed
-        # The merged net gets its global route before the next pass: removing
-        # the next buffer of a chain from a net without one stopped the
-        # router with GRT-0703 (run r13). Every net is routed again below,
-        # so the guides that this rewrites are not kept.
-        global_route -end_incremental -allow_congestion
-        global_route -start_incremental
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner [corner_spef $spef $corner]
