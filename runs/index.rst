@@ -281,3 +281,14 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,042,435 (cells, without partitions)
+   * - r13
+     - ee5ff42
+     - galium_gmp
+     - ECO (running when the session ended); on the extracted wires after
+       detailed routing, before the ECO
+     - -3.088 (core_clk, flow's extraction)
+     - -49.015
+     - +0.016 (fast)
+     - 0 (global routing)
+     - 0 (router)
+     - -
