@@ -313,3 +313,25 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,043,926 (cells, without partitions)
+   * - r15
+     - c36a735
+     - client_pair
+     - one ``make signoff`` from a clean checkout on an empty build folder:
+       SIGNOFF PASS (30 checks), every own check passes
+     - +0.537 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 456,158 (cells, without macros)
+   * - r15
+     - c36a735
+     - galium_gmp
+     - the same ``make signoff``: SIGNOFF PASS (31 checks), databases byte
+       for byte those of run r14
+     - +0.143 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - 1,043,926 (cells, without partitions)
