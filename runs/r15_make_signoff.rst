@@ -160,8 +160,12 @@ What failed or went unchecked
 -----------------------------
 
 - Nothing failed. The hand-off (``make handoff``) is not part of the
-  ``signoff`` target; it was run afterwards in the same clone (below, if it
-  finished before this record landed).
+  ``signoff`` target; ``make handoff`` was run afterwards in the same clone (10 minutes, exit
+  status 0): both levels' GDS, LEF, Liberty and SPEF at three corners,
+  netlists, the SDCs of both modes (``PASS hand-off SDC`` on all four, read
+  back) and the clock schedule, in ``build/handoff``.
+- CI (``.ci/run``) passed in a fresh clone of ``f45d703``, which adds this
+  record, with an empty home folder: ``11 passed, 0 failed`` (10 minutes).
 - Sign-off notes that stand, as in run r14: the top's DRC runs without the
   kit's extra rules and without density (a design over 10,000 cells), and
   the partition is a black box in the top's DRC and LVS, passed on its own
