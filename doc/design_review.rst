@@ -6,17 +6,23 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets, and a second
 review of the plan followed. Each finding below held for the plan and was
 fixed in the specification. A serious finding breaks the function or a limit,
-and a moderate one costs accuracy or margin in some cases. The last table
+and a moderate one costs accuracy or margin in some cases. The third table
 lists the changes that the first synthesis and the design itself made to the
-plan's architecture.
+plan's architecture, and the last one the faults that a review of the routed
+design found.
 
-The testbench runs are those listed in the specification. All twelve pass on the
-RTL under the sign-off tool's bench check, and the workload run reports
-``FIGURE odu_gbps`` 14.719 and ``FIGURE client_mbaud`` 1,250.006. Every run
-checks the residence of each corrected message against simulation time and
-the disparity of idles at the pins. Runs r01 and r02 are the first synthesis
-and the first placement, run r06 is the partition's signed-off build and run
-r07 the first routed top.
+The last column of every table gives the outcome in run r15, one ``make
+signoff`` of release 1.0 (commit ``c36a735``) from a clean checkout, unless it
+names something else. Runs r01 and r02 are the first synthesis and the first
+placement, run r06 is the partition's first signed-off build and run r07 the
+first routed top.
+
+The testbench runs are those listed in the specification. In run r15 all
+twelve pass under the sign-off tool's bench check on the RTL, and in
+gate-level simulation on the synthesized and final netlists, at both levels.
+The workload run reports ``FIGURE odu_gbps`` 14.719 and ``FIGURE
+client_mbaud`` 1,250.006. Every run checks the residence of each corrected
+message against simulation time and the disparity of idles at the pins.
 
 Plan review
 ===========
@@ -42,7 +48,7 @@ Plan review
        ``tx_clk``, and a second run holds them at -100 ppm.
      - workload (``FIGURE client_mbaud``, no drop or underflow),
        slow_clients
-     - workload passes with 1,250.006 Mbaud, slow_clients passes
+     - workload passes with 1,250.006 Mbaud, slow_clients passes (run r15)
    * - R2
      - The read time was taken when B_ADDR was presented. A /S/ at position 6
        of a block left three cycles after one at position 0 of the same word,
@@ -131,7 +137,7 @@ Plan review
      - The held register is loaded one source cycle before the request rises,
        and held data is bounded by one destination period.
      - sign-off crossing and constrained timing checks at both levels
-     - both pass at the partition (run r06); see run r07 for the top
+     - both pass at both levels (run r15)
    * - R11
      - A ``PTP_SLOTS`` of 6 gives a pointer that counts to 11. Gray(11) to
        Gray(0) changes three bits, so the read side could see an unwritten
@@ -140,7 +146,7 @@ Plan review
      - ``PTP_SLOTS`` is 2, 4 or 8, checked at elaboration.
      - elaboration with ``PTP_SLOTS`` = 6, which must fail
      - Icarus stops on the missing module ``ptp_slots_must_be_2_4_or_8`` with
-       6 and elaborates with 2
+       6 and elaborates with 2 (RTL of ``c36a735``, not part of run r15)
    * - R12
      - An 85 um band at 58% left about 3 um² for each of the top's other
        cells once its 3,800 flops (2,048 in the word queues) were placed.
@@ -149,7 +155,7 @@ Plan review
        solved again at about 5,450 x 910 um. Run r01 then doubled the flop
        count (C10).
      - floorplan from the synthesized area, run r02
-     - placed in run r02 at 57.7% utilization, see C10
+     - placement starts at 57.7% in the band (run r15), see C10 and K1
    * - R13
      - A later A_CLK pushed insertion to 5.8 ns against 4.6 ns, and neither
        SRAM offset served a failing path, since both had 6 to 8 ns of slack.
@@ -159,7 +165,8 @@ Plan review
        The port A read-back added since has 1.36 ns and is met by placing its
        capture register at the macro.
      - flat timing across the hierarchy, insertion check, clock schedule
-     - flat timing passes with no offset and insertion under 2.8 ns (run r07)
+     - flat timing passes with no offset, ``core_clk`` insertion 2.801 to
+       3.237 ns and ``tx_clk`` 1.644 to 2.071 ns at slow (run r15)
 
 Second review
 =============
@@ -306,7 +313,8 @@ written.
        cells in run r01.
      - run r01, ptp_model (every event message corrected with two slots),
        ptp_slots (full slots)
-     - both pass, partition placed in run r02 at 52.4% utilization
+     - both pass, and the partition synthesizes to 26,697 cells and starts
+       placement at 52.1% (run r15)
    * - C8
      - A partition has 1,073 ``core_clk`` flops and 2,371 ``tx_clk`` flops
        (run r01), so the plan's single ``core_clk`` chain would exceed 1,000
@@ -319,9 +327,9 @@ written.
        ``apb_clk`` chain (174), so ``scan_in`` and ``scan_out`` have 30 bits.
      - flop counts of runs r01 and r03, scan shift simulation through every
        chain
-     - partition chains stitched and shifted in gate-level simulation (run
-       r04); top chains stitched and all 30 shifted in gate-level simulation
-       (run r07)
+     - all 30 chains traced and shifted in gate-level simulation, 43,138 bits
+       compared. The top's nine ``core_clk`` chains hold 8,960 flops, 988 to
+       1,000 each (run r15)
    * - C9
      - The plan took the write time at the write of the word that holds the
        /S/. The flags that show which word that is arrive after the data, so
@@ -346,8 +354,8 @@ written.
      - The band is about twice the planned height and is solved together with
        the partition outline and the 6:1 ratio.
      - runs r01, r02 and r03
-     - strip solved at 5,714.88 x 952.56 um (5.999:1) with a 184 um band in
-       run r03, but see C11
+     - strip solved at 6,079.68 x 1,013.04 um (6.001:1) with a 225.70 um
+       band (run r15), see C11 and K1
    * - C11
      - The band was solved from the synthesized area at 58%. Scan flops, one
        tie cell per tied pin and the port, repair, clock and hold buffers took
@@ -361,7 +369,8 @@ written.
        6,221.76 x 1,035.72 um with a 259.72 um band and partitions of
        1,533.12 x 756.00 um.
      - runs r05, r06 and r07
-     - see the runs
+     - replaced by K1, which drops the allowance. The band starts placement
+       at 57.7% and routes with no overflow (run r15)
    * - C12
      - The partition's Liberty views give 0.68 to 0.96 ns of internal clock
        latency where its own sign-off run measures a mean of about 1.1 ns, so
@@ -373,7 +382,8 @@ written.
        internal latency to each partition pin, and flat timing, with the
        partition's own netlist and SPEF, checks the result.
      - flat timing (``make flat-timing``)
-     - see run r07
+     - flat timing and sign-off on the views give the same worst slack, setup
+       +0.143 ns and hold +0.027 ns (run r15)
    * - C13
      - The tree builder gives each clock gate its own small tree and
        balances them coarsely. The band's registers landed 0.63 ns apart
@@ -384,7 +394,8 @@ written.
        arrives more than 0.45 ns before the latest register, and ahead of
        each partition's ``core_clk`` pin until its registers are no earlier.
      - flat timing (``make flat-timing``)
-     - see run r07
+     - flat ``core_clk`` spread 0.436 ns at slow and 0.188 ns at fast (run
+       r15)
 
 Closure review
 ==============
@@ -412,7 +423,8 @@ faults below. Each row names the run that decides it.
        of the strip, and Metal3 now keeps 15% of its tracks in reserve.
        The APB pins moved onto the band's stretch of the west edge.
      - run r10, die-area goals at both levels, ``make check-floorplan-top``
-     - both goals met in sign-off (run r12); the top's sign-off fails on other checks
+     - both goals met, SIGNOFF PASS at both levels, placement starts at 57.7%
+       in the band (run r15)
    * - K2
      - A block's first word was read 13 ``tx_clk`` cycles before its first
        character reached the pins, against the limit of 12.
@@ -421,7 +433,7 @@ faults below. Each row names the run that decides it.
        from the second), and the residence constant is 8 counts.
      - ``make egress-latency`` measured from every word's read, with an exact
        residence check that fails with the constant one count off
-     - passes
+     - passes, 12 cycles over 2,434 blocks (run r15)
    * - K3
      - The top's worst paths, partition 0's fill level across 3 mm into the
        loop filter's client select, and a word queue's read select into its
@@ -432,7 +444,10 @@ faults below. Each row names the run that decides it.
        nine ``core_clk`` chains are full. The word queues are placed by the
        placer, which draws them toward the packer.
      - run r10 (path classes before and after), fill_term run
-     - fill and locked from -0.071 and +2.744 ns to +3.756 and +3.622 ns at placement; queue path open
+     - fill and locked from -0.071 and +2.744 ns to +3.756 and +3.622 ns at
+       placement (run r10). Top setup +0.143 ns in sign-off (run r15). Open:
+       the queues' placement and the unregistered events and tx counter
+       transfers
    * - K4
      - Flat timing missed hold by 0.006 ns at the fast corner, because the
        ECO's full reroute took its 0.03 ns hold margin.
@@ -440,14 +455,16 @@ faults below. Each row names the run that decides it.
      - The ECO repairs hold to 0.08 ns at the top and 0.05 ns in the
        partition before it routes again.
      - ``make flat-timing``, sign-off timing
-     - passes: hold +0.030 ns flat and in sign-off at the fast corner, both modes (run r12)
+     - passes: hold +0.027 ns flat and in sign-off at the fast corner, both
+       modes (run r15)
    * - K5
      - The flat ``core_clk`` spread was 0.576 ns against 0.6 ns.
      - moderate
      - The trees are built as before on the new outline. No trunk of our
        own was designed.
      - ``make flat-timing``, ``make clock-schedule``
-     - open: spread 0.564 ns flat at slow (run r12), inside the limit with little margin
+     - spread 0.436 ns flat at slow and 0.188 ns at fast (run r15), inside
+       the limit. Open: no clock trunk of our own
    * - K6
      - The specification asks for scheduled skew where it closes the SRAM
        ports and the three one-cycle loops, and no path class was reported.
@@ -455,14 +472,19 @@ faults below. Each row names the run that decides it.
      - ``make clock-schedule`` reports each class's worst flat slack at slow
        and fast in both modes, and the schedule holds no offset.
      - ``make clock-schedule``
-     - no offset needed on run r12's databases (SRAM A input +0.538 ns setup, +0.051 ns hold)
+     - no offset needed (run r15). Tightest the context loop, +0.301 ns
+       setup at slow, then the SRAM A input, +0.538 ns setup at slow and
+       +0.051 ns hold at fast
    * - K7
      - A stricter copy of the kit's antenna deck marked 8 partition gates at
        ratios 203 to 253, on SRAM inputs with long Metal3 wires.
      - moderate
-     - Every SRAM input on a net with a logic driver gets a diode.
+     - Every SRAM input on a net with a logic driver gets a diode. At the
+       top, the antenna stage adds diodes in five rounds, and a last stage
+       puts a diode beside the last gate over the ratio.
      - the strict deck on both final GDS
-     - partition: no marker (run r12); top: four gates at 459.4, 397.7, 375.5 and 200.9 after the antenna stage, 202 gate shapes before it (run r12); open
+     - passes: no marker in the partition, and at the top 16 marks on four
+       gate shapes at 201.40 and 200.91 against 220 (run r15)
    * - K8
      - The exception proof took reset ports as asynchronous without checking
        the domain that each reaches.
@@ -470,10 +492,12 @@ faults below. Each row names the run that decides it.
      - It traces each reset to the synchronizers it reaches and checks their
        clocks and bypasses.
      - ``make prove-exceptions``, seen to fail on seven bad databases
-     - passes
+     - passes at both levels in both modes
    * - K9
      - CI ran mutants only at the top.
      - moderate
      - CI runs the partition's mutants too.
      - ``.ci/run``
-     - passes
+     - passes in a fresh clone (11 steps, commit ``f45d703``). Mutants caught
+       in run r15: 27 of 30 and 18 of 20 in the partition, 28 of 30 and 19
+       of 20 at the top

@@ -7,6 +7,8 @@ and the client SerDes group to its south. Its outline is 6,079.68 x 1,013.04
 um (6,158,959 um², ratio 6.001), solved at the specification's starting
 utilization in run r10, and the LEF in the hand-off gives it exactly. The block
 uses every layer up to TopMetal2, so nothing of the chip is routed over it.
+These notes go with release 1.0, commit ``c36a735``, whose GDS, views and
+figures come from run r15.
 
 Clocks
 ======
@@ -72,6 +74,34 @@ hand-off SDCs these budgets are resolved to figures on the final layout.
      - input and output delay 10 ns
      - ``apb_clk``
 
+Flat timing across the hierarchy measured the insertion below on run r15's
+databases. The spread is the unscheduled skew, which the specification holds
+to 0.6 ns per domain.
+
+.. list-table:: Clock insertion from the block pin (run r15, ns)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow
+     - Spread, slow
+     - Insertion, fast
+     - Spread, fast
+   * - ``core_clk``
+     - 2.801 to 3.237
+     - 0.436
+     - 1.221 to 1.409
+     - 0.188
+   * - ``tx_clk``
+     - 1.644 to 2.071
+     - 0.427
+     - 0.770 to 0.933
+     - 0.162
+   * - ``apb_clk``
+     - 0.582 to 0.602
+     - 0.020
+     - 0.236 to 0.254
+     - 0.018
+
 Clock schedule
 --------------
 
@@ -81,16 +111,16 @@ and a scripted clock-tree step builds the entries. The schedule is empty.
 ``make clock-schedule`` confirms it in flat timing across the hierarchy and
 writes the Clock schedule report, with the worst flat slack of each SRAM port
 group and of the three one-cycle loops in both modes at slow and fast. On the
-databases of run r12 every one of them met setup and hold on the balanced
-tree. The tightest was the SRAM A port, with 0.538 ns of setup into its
-inputs and 0.931 ns from the macro's output at the slow corner, and 0.051 ns
-of hold into its inputs at the fast corner. Moving ``A_CLK`` either way takes from one
-of the two, and a later clock would need hold buffers, so the macro clocks
-stay on the balanced tree. The context loop had 0.743 ns of setup, the
-phase accumulator with its read decision 7.531 ns and the disparity 10.474
-ns.
-An offset would be added only where flat timing showed a path that needs it,
-within 1.2 ns of the balanced tree.
+databases of run r15 every one of them meets setup and hold on the balanced
+tree. The tightest is the context loop, with 0.301 ns of setup at the slow
+corner. The SRAM A port follows, with 0.538 ns of setup into its inputs and
+0.931 ns from the macro's output at the slow corner, and 0.051 ns of hold
+into its inputs at the fast corner. Moving ``A_CLK`` either way takes from
+one of the two, and a later clock would need hold buffers, so the macro
+clocks stay on the balanced tree. The phase accumulator with its read
+decision has 7.531 ns of setup and the disparity 10.474 ns. An offset would
+be added only where flat timing showed a path that needs it, within 1.2 ns
+of the balanced tree.
 
 Inputs and resets
 =================
@@ -168,11 +198,29 @@ edges, one VDD and one VSS pair every 50.4 um, and the chip's grid must join
 every pin on both edges. The static IR-drop limit of 3% per rail is counted
 from the block's supply pins, and inside the block it is shared as 1% for the
 top's TopMetal2 grid and 2% inside each partition. The drop of the chip's own
-grid up to the block pins is not part of it. Inside the partition the drop is 0.056% of VDD and 0.046% of VSS (run
-r12). The top's is 0.68% of VDD and 1.32% of VSS (run r12): the band's
-lowest VSS rail, just above the partitions, reaches the TopMetal1 straps at
-only 11 of 119 of them and in the channels. That exceeds the top's 1% share
-and is open.
+grid up to the block pins is not part of it. The top's grid takes every
+TopMetal1 strap of the band down to the band's lowest rails, so all 119 VSS
+straps and all 118 VDD straps reach them.
+
+.. list-table:: Static IR drop from the block pins (run r15)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share of the 3% limit
+   * - ``galium_gmp`` (TopMetal2 grid)
+     - 0.672%
+     - 0.754%
+     - 1%
+   * - ``client_pair``
+     - 0.056%
+     - 0.046%
+     - 2%
+
+In the workload run the block draws 184.04 mW at the typical corner (run
+r15). That figure counts each partition at the 28.14 mW of its own sign-off
+run.
 
 Scan
 ====
@@ -182,9 +230,10 @@ with no lockup latches. Scan shift runs at 25 MHz on all three clock roots
 with ``scan_en`` and ``test_mode`` at 1, and ``test_mode`` also bypasses the
 reset synchronizers so that the reset pins act directly. In functional mode
 both must be held at 0. The SRAMs are disabled in scan test, and their BIST
-inputs are tied off. The flop counts below are those of the chains stitched in
-run r10. The top's nine ``core_clk`` chains are full, so a flop added at the top
-needs a tenth chain and a wider ``scan_in`` and ``scan_out``.
+inputs are tied off. The flop counts below are those of the chains stitched
+in run r15, where every chain was traced and shifted in gate-level
+simulation. The top's nine ``core_clk`` chains are full, so a flop added at
+the top needs a tenth chain and a wider ``scan_in`` and ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +264,10 @@ Hand-off
 ========
 
 ``make handoff`` builds the hand-off in ``build/handoff`` from each level's
-final database. It has one folder for each level (``galium_gmp`` and
-``client_pair``) and the clock schedule beside them. The partition's files
-are there for flat timing across the hierarchy.
+final database. The hand-off of release 1.0 was built from run r15's
+databases, and all four SDCs read back. It has one folder for each level
+(``galium_gmp`` and ``client_pair``) and the clock schedule beside them.
+The partition's files are there for flat timing across the hierarchy.
 
 .. list-table::
    :header-rows: 1
@@ -280,27 +330,78 @@ writes the Hold buffers report. A cell counts when hold repair named it
      - Standard cells (um²)
      - Share
      - Budget
-   * - ``client_pair`` (run r12)
+   * - ``client_pair`` (run r15)
      - 129
      - 2,106.5
      - 456,158.3
      - 0.46%
      - 8%
-   * - ``galium_gmp`` (run r12)
-     - 3,293
-     - 53,773.4
-     - 1,041,917.4
-     - 5.16%
+   * - ``galium_gmp`` (run r15)
+     - 3,204
+     - 52,320.0
+     - 1,043,925.9
+     - 5.01%
      - 8%
+
+Sign-off
+========
+
+Both levels of release 1.0 are signed off. Run r15 built them to GDS with one
+``make signoff`` from a clean checkout of commit ``c36a735``, and the
+sign-off command gave SIGNOFF PASS on every check that applies at each level.
+The project's own checks in the same run passed as well.
+
+.. list-table:: Sign-off results (run r15)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - ``client_pair``
+     - ``galium_gmp``
+   * - Verdict
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - Worst slack, every mode and corner
+     - setup +0.537 ns, hold +0.051 ns
+     - setup +0.143 ns, hold +0.027 ns
+   * - Flat timing with both netlists and every SPEF
+     - timed with the top
+     - passes in both modes at slow and fast, setup +0.143 ns, hold +0.027 ns
+   * - Clock slew at the typical corner (at most 150 ps)
+     - 63.4 ps
+     - 126.9 ps
+   * - DRC and LVS
+     - clean
+     - clean
+   * - Antennas, sign-off's check on the technology LEF's rules
+     - no net over
+     - no net over
+   * - Antennas, the kit's deck made strict about diodes (ratio 220)
+     - no marker
+     - 16 marks on four gate shapes, worst ratio 201.40
+
+Some checks see less than the whole block. The top's DRC runs without the
+kit's extra rules, as the sign-off command does for a design of over 10,000
+cells, and density was checked at neither level. The partition is a black
+box in the top's DRC and LVS and passes both on its own. The partition's
+abstract carries no antenna gate area on its inputs, so sign-off's antenna
+check at the top does not see them. The strict deck reads the full GDS,
+inputs included.
 
 Known misses
 ============
 
-- The top is not signed off (run r12). Flat timing with the partitions
-  passes in both modes at slow and fast (setup +0.136 ns, hold +0.030 ns),
-  but sign-off leaves three checks open: its antenna check (3 nets), static
-  IR drop on VSS (1.32%) and clock slew at the typical corner (10 pins at up
-  to 172 ps against 150). The README lists the causes.
+- No clock trunk of our own was designed for the outline. The trees are
+  built and balanced by the tool, and their spread stays inside the 0.6 ns
+  limit (see Insertion and port budgets above).
+- The word queues are placed by the placer, not above their pairs. In run
+  r15 the cells of queue 0 lie on average 2.3 mm east of the centre of pair
+  0, and every path still meets timing.
+- The events and tx counter transfers from the pairs are not registered at
+  the top, because the top's nine ``core_clk`` scan chains are full.
+- The flag word of a superblock is read 14 to 15 cycles before its block 0
+  reaches the pins. It holds no characters, and the egress latency is
+  counted from the blocks' words.
 - The interface specification lists four places where the RTL's behaviour
   is narrower than the wording of the specification (slot retirement at a
   distance of 32 superblocks, a tagged message that can leave uncorrected

@@ -17,33 +17,42 @@ Ports and registers are specified in the interface specification.
 
 .. list-table:: Levels
    :header-rows: 1
-   :widths: 11 13 26 14 16 10
+   :widths: 10 12 24 12 14 14 10
 
    * - Level
      - Module
      - Instances
      - Own cells, first estimate
      - Own cells, synthesized (run r01)
+     - Own cells, released (run r15)
      - Cell limit
    * - top
      - ``galium_gmp``
      - 1
      - 12,000
      - 36,731
+     - 46,442
      - 24,000
    * - partition
      - ``client_pair``
      - ``u_pair0`` to ``u_pair3``, pair *i* serving clients 2\ *i* and 2\ *i*\ +1
      - 16,000
      - 24,730
+     - 26,697
      - 32,000
 
-The synthesized counts include the single buffers that ABC leaves behind and
-the floorplan stage removes, about 2,000 in a partition and 7,739 in the top,
-whose own logic is 28,992 cells without them. The top's own logic is about
-twice the planned size, with about 7,140 flops against 3,800, because the
-estimate left out the 1,536 status counter bits, the per-client JC and
-loop-filter state and the 128-bit data path between the stages.
+The synthesized counts include the buffers that ABC leaves behind and the
+floorplan stage removes. In run r01 these were about 2,000 in a partition and
+7,739 in the top, whose own logic was 28,992 cells without them. The top's own
+logic is about twice the planned size, with about 7,140 flops against 3,800,
+because the estimate left out the 1,536 status counter bits, the per-client JC
+and loop-filter state and the 128-bit data path between the stages.
+
+The released counts are those of commit ``c36a735``, built in run r15, and
+include 8,048 buffers in the top and 2,189 in a partition. Sign-off's size
+check leaves buffers and tie cells out and allows 1.5 times the cell limit, so
+it counts 32,185 cells at the top against 36,000 and 22,275 in the partition
+against 48,000 (run r15).
 
 The partition's size depends on ``PTP_SLOTS``, the number of PTP event slots
 per client, and 2, 4 and 8 are legal. The first synthesis gave 25,436 cells a
@@ -53,6 +62,125 @@ read side of one client, half of their area in flops (the six-slot correction
 window, the block decoder and the delayed phase-interpolator word). Fewer
 slots limit how many event messages can wait in one buffer, not the
 throughput.
+
+Growth since the first synthesis
+================================
+
+The top has 9,711 more cells than in run r01, and less than half of them come
+from the RTL. To see where they come from, we synthesized the RTL of run r01
+(commit ``e84419c``) again with the first committed flow (commit ``eb1813a``),
+and then took in each later change to the top's RTL or to the synthesis
+script. The steps add up to the released count.
+
+.. list-table:: The top's synthesized cells, step by step
+   :header-rows: 1
+   :widths: 40 24 12 12 12
+
+   * - Netlist
+     - RTL and flow
+     - Cells
+     - Flops
+     - Tie cells
+   * - run r01
+     - ``e84419c``, run r01's script
+     - 36,731
+     - 7,136
+     - not reported
+   * - the same RTL with one tie cell for each tied pin
+     - ``e84419c``, flow of ``eb1813a``
+     - 41,187
+     - 7,136
+     - 4,462
+   * - the top pipelined for placed timing (run r03)
+     - ``eb1813a``
+     - 44,774
+     - 8,601
+     - 5,725
+   * - every RTL register kept as a flop of its own
+     - RTL of ``eb1813a``, flow of ``4f10cd1``
+     - 46,264
+     - 9,086
+     - 6,209
+   * - the pairs' fill levels and locked flags registered (``ca73246``)
+     - ``c36a735``
+     - 46,442
+     - 9,134
+     - 6,209
+
+On run r01's RTL the committed flow gives the same 7,136 flops and 7,739
+buffers as run r01, and its 4,462 tie cells account for the 4,456 cells
+more. Nearly every tie cell holds the reset input of a flop that has no reset,
+because every flop is mapped to ``sg13g2_dfrbpq_1`` (6,185 of the 6,209 tie
+cells in the release). Beyond those first tie cells, the release has 1,998
+more flops, 1,747 more tie cells for the new flops without a reset, 741 more
+inverters, 460 more other logic cells and 309 more buffers.
+
+The flops can be traced to their units by name in the flattened netlists.
+The table compares run r01's RTL with the release, both synthesized with the
+committed flow.
+
+.. list-table:: The top's flops by unit
+   :header-rows: 1
+   :widths: 20 11 11 58
+
+   * - Unit
+     - ``e84419c``
+     - ``c36a735``
+     - What was added
+   * - ``word_queue`` (four)
+     - 2,267
+     - 3,144
+     - A registered broadcast stage and the output registers at the pairs'
+       ``wr_*`` pins, less the pointers and drop counts that moved to the
+       packer (493 in all). Each queue block also keeps its own copy of the
+       128-bit broadcast word, which the first flow had merged into one (384).
+   * - ``sigma_delta``
+     - 611
+     - 1,125
+     - The position sums with and without the wrap and the lane marks spread
+       over three stages (413), and duplicate registers that the first flow
+       had merged (101).
+   * - ``word_packer``
+     - 228
+     - 513
+     - The client context read one cycle ahead with its bypass, and the
+       queue pointers from the queues (64).
+   * - ``apb_regs``
+     - 285
+     - 432
+     - The register file's registered group read and word selects.
+   * - ``loop_filter``
+     - 850
+     - 903
+     - Registered loads of Cm, CnD and the previous CnD, and a one-hot client
+       select.
+   * - ``status_counters``
+     - 1,536
+     - 1,584
+     - A register on each client's word drop count (24). The other 24 are
+       the packer's drop counts, which the flattened netlist names after the
+       counters' input.
+   * - top level
+     - 718
+     - 796
+     - One-hot client selects along the pipeline in place of binary ones (30
+       more) and the pairs' fill levels and locked flags (48).
+   * - ``jc_decode``, ``byte_compactor`` and the reset synchronizer
+     - 641
+     - 637
+     - Nothing. The compactor has four flops fewer.
+
+A synthesis with the hierarchy kept (flow of ``c36a735`` on both RTL
+versions) puts the rest of the logic growth mostly in the word queues (about
+1,050 cells), the packer (about 940) and the status counters (about 810),
+while the APB registers lose about 1,070 and the loop filter about 360.
+
+The partition grew much less, and again mostly by tie cells. The RTL of
+commit ``6685d5e`` (``PTP_SLOTS`` of 2, as run r01 synthesized it) gives
+26,945 cells with the flow of ``eb1813a``, 2,219 of them tie cells, and the
+3,444 flops of run r01. Keeping every register adds 52 cells, and the FCS
+regeneration sharing the encoder's cycle (commit ``ceaf987``) removes 300
+cells and 70 flops, which gives the released 26,697.
 
 Clocks and modes
 ================
