@@ -26,9 +26,13 @@ export BUILD THREADS
 
 # Stage timing
 # Each stage appends its wall time, so the log shows what a run cost.
+# Each stage also records the commit of the sources it ran from, which the
+# generated reports name.
+SOURCE_COMMIT := $(shell scripts/source_commit.sh)
 define timed
 	@mkdir -p $(dir $@)log
 	@start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(dir $@)log/times.txt
+	@echo $(SOURCE_COMMIT) > $(dir $@)source_commit
 endef
 
 # Content stamps
