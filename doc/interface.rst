@@ -372,8 +372,12 @@ corrected message has gained its residence, modulo 2^64, within one count
 ``core_clk`` edge that writes the flag word of the superblock holding the
 frame's /S/, less (63 - k) x 8 ns for an /S/ at character k = 8 x block +
 position of that superblock, to the ``tx_clk`` edge that puts the /S/ symbol on
-``client_data``. On average the correction is 0.41 count (about 6.6 ns) short
-of it. The UDP checksum of a corrected message over IPv4 is zero, and its FCS
+``client_data``. On average the correction is 0.09 count (about 1.4 ns)
+long of it in release 1.1, and each correction lies between 0.41 count below
+and 0.59 count above it, plus the rate term of up to 250 ppm. Release 1.0
+counted a lag of two whole counts, so its corrections were on average 0.41
+count (about 6.6 ns) short and lay between 0.91 count below and 0.09 count
+above, plus the same rate term. The UDP checksum of a corrected message over IPv4 is zero, and its FCS
 is the received FCS with the same error syndrome, so a message with a bad FCS
 is corrected and its FCS stays bad. Every other frame passes unchanged,
 including an event message that found no event slot, whose UDP checksum is

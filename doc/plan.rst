@@ -657,16 +657,17 @@ superblock, the superblock completes 63 - k characters after it, and at 125
 Mcharacters/s a character takes 8 ns, half a count. We therefore count the
 residence in half counts, and ``ptp_update`` takes k from the slot address:
 
-   residence_half = 2 x (read time - write time + 8) + (63 - k), modulo 2^17,
+   residence_half = 2 x (read time - write time + 8) + (63 - k) + LAG_TRIM_HALF, modulo 2^17,
 
    correctionField += residence_half x 8 x 2^16 = residence_half << 19.
 
-For example, take an /S/ at position 4 of block 2 (k = 20) in a superblock
-with a write time of 4,189, read at a count of 4,661. The residence is
-2 x (4,661 - 4,189 + 8) + 43 = 1,003 half counts, or 8,024 ns, and 1,003 << 19
-= 0x1F58_0000 is added. A correction field of -0.5 ns
-(0xFFFF_FFFF_FFFF_8000) becomes 0x0000_0000_1F57_8000, with the carry running
-through all eight bytes. The six pair slots hold the whole field even when it
+LAG_TRIM_HALF is 1 in release 1.1 and was 0 in release 1.0, as the end of
+this section derives. For example, take an /S/ at position 4 of block 2
+(k = 20) in a superblock with a write time of 4,189, read at a count of 4,661.
+The residence is 2 x (4,661 - 4,189 + 8) + 43 + 1 = 1,004 half counts, or
+8,032 ns, and 1,004 << 19 = 0x1F60_0000 is added. A correction field of
+-0.5 ns (0xFFFF_FFFF_FFFF_8000) becomes 0x0000_0000_1F5F_8000, with the carry
+running through all eight bytes. Release 1.0 added 1,003 half counts here. The six pair slots hold the whole field even when it
 starts in lane 1 and one idle slot falls inside it (1 + 2 + 2 + 2 + 1 bytes
 over five valid slots and one idle).
 
@@ -678,14 +679,26 @@ keeps its error syndrome, and frames that were not modified pass unchanged.
 The synchronized count is old when it is used. The first synchronizer flop
 captures the count on average half a count after it changed, and the count is
 used two ``core_clk`` edges later, so its mean age is
-0.5 + 2 x 8.695 / 15.996 = 1.59 counts. WRITE_LAG rounds this to 2, which
-leaves a mean error of -0.41 count (about -6.6 ns). The added residence lies
-between 0.91 counts below and 0.09 counts above the time from the ``core_clk``
-edge that writes the flag word, less (63 - k) x 8 ns, to the ``tx_clk`` edge
-that puts the /S/ symbol on ``client_data``. A count is taken as 16 ns while
-``tx_clk`` runs 200 to 250 ppm fast, which adds at most 3.9 ns for a full
-buffer. Together these give the tolerance stated for the client outputs in
-the interface specification.
+0.5 + 2 x 8.695 / 15.996 = 1.59 counts. The write time is kept in whole
+counts, so WRITE_LAG rounds this to 2. The residence is counted in half
+counts, though, so ``ptp_update`` takes half a count back (LAG_TRIM_HALF = 1)
+and the lag that it counts is 1.5 counts, the nearest half count to 1.59. The
+mean error is then +0.09 count (about 1.4 ns long), and the added residence
+lies between 0.41 count below and 0.59 count above the time from the
+``core_clk`` edge that writes the flag word, less (63 - k) x 8 ns, to the
+``tx_clk`` edge that puts the /S/ symbol on ``client_data``. A count is taken
+as 16 ns while ``tx_clk`` runs 200 to 250 ppm fast, which adds at most 3.9 ns
+for a full buffer. Together these give the tolerance stated for the client
+outputs in the interface specification.
+
+Release 1.0 counted the lag as WRITE_LAG alone, 2 counts, so its mean error
+was -0.41 count (about 6.6 ns short), and each correction lay between 0.91
+count below and 0.09 count above the residence. Run r15's egress bench
+measured -12.41 to +3.16 ns, with a mean of -5.25 ns over 26 messages. A
+transparent clock's constant error is budgeted in nanoseconds across the
+whole system, so release 1.1 centres it with the half-count unit that the
+residence already has. The change is one constant bit of the residence
+adder, which changes only the 17 residence registers of each client.
 
 Crossings
 =========
@@ -1282,3 +1295,115 @@ script cannot list what it covers. The flow's own additions in
 ``read_constraints``, which sign-off does not read, are not checked. On
 the placed databases the proof passes with 12 exceptions at the partition
 and 14 at the top in each mode, none of them within one clock.
+
+Release 1.1
+===========
+
+Release 1.1 changes one thing: the residence takes half a count back from
+WRITE_LAG (LAG_TRIM_HALF, see the Residence section), so the mean error of a
+correction moves from 0.41 count short to 0.09 count long. Ports, registers,
+the egress latency and every other behaviour stay as in release 1.0. The
+change is a functional ECO of the hardened partition, so all four copies
+take it, and release 1.0 stays buildable as it was. Its RTL, scripts and
+sign-off configurations are not edited.
+
+How the ECO is built
+--------------------
+
+The RTL, model and testbench changes are one patch, ``eco/eco1.patch``,
+which make applies to a copy of the sources in ``build/eco1/src``. Release
+1.0's databases are built as before, and the ECO then runs as stages of its
+own on the partition's released routed database
+(``build/client_pair/6_final.odb``).
+
+.. list-table:: ECO stages
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - Work
+   * - ``eco_compare``
+     - both RTL versions elaborated and compared register by register
+       (Yosys ``equiv_simple``). The registers whose next state is not
+       proved equal are the changed ones, 34 here: bits 0 to 16 of
+       ``residence`` in each client's ``ptp_update``.
+   * - ``synth``
+     - the patched RTL synthesized by the release's own script
+   * - ``eco_diff``
+     - each changed register's new fan-in cone taken from the new netlist,
+       down to the first signal that the routed netlist already computes in
+       the same structure (buffers and drive strengths aside), whose driver
+       is reused. Cells of the routed netlist that then drive nothing are
+       removed, with the buffers and diodes on their nets.
+   * - ``eco_function``
+     - the change list applied to the routed database. A changed net with
+       more than the library's 8 loads gets a buffer for each group of up to
+       8 loads (five nets and 12 buffers here). New cells are placed in free
+       sites with every other cell locked, and only the changed nets
+       routed again, with the nets at the SRAM pins and ports, whose off-grid
+       wires the router can't read back. Antenna repair is repeated on the
+       new wires.
+   * - ``final``
+     - the release's own final stage: fill, extraction, netlist, SPEF
+   * - GDS and views
+     - the partition's GDS, LEF and Liberty at three corners. The top keeps
+       release 1.0's database and parasitics, and its GDS is assembled again
+       with the partition's new one.
+
+We compare the registers at the RTL because synthesis maps unchanged logic
+differently from one run to the next. Run on the two synthesized netlists,
+a structural comparison found 1,701 register inputs changed, and random
+simulation found none of the residence bits, whose load enable needs a
+12-bit address match that random patterns almost never give.
+
+Targets
+-------
+
+Each level has a sign-off configuration of its own for release 1.1
+(``signoff/client_pair-eco1.toml`` and ``signoff/galium_gmp-eco1.toml``),
+with the same locked limits, the patched RTL as its design and a ``[frozen]``
+table on release 1.0's database. The partition keeps its ports, pins, pin
+order, outline, placement and clock tree, less the cells that the change
+list removes, which ``flow/eco_frozen.py`` lists under ``except``. The top
+keeps everything. The ECO's own targets were set from the change list
+before the ECO stage ran:
+
+.. list-table:: ECO targets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Partition
+     - Top
+     - Source
+   * - cells added
+     - at most 340
+     - 0
+     - change list (164 a client) and 12 fanout buffers
+   * - cells removed
+     - at most 397
+     - 0
+     - change list
+   * - cells moved
+     - 0
+     - 0
+     - every start cell locked
+   * - cells resized
+     - 0
+     - 0
+     - no repair in the stage
+   * - nets rerouted
+     - at most 1,721
+     - 0
+     - the 706 changed nets and the nets at the SRAM pins and ports
+
+The egress bench decides the residence. For release 1.1 it sends event
+messages 578 characters apart (nine superblocks and two characters), so
+that each /S/ lands two places further into its superblock than the one
+before. Client 0's grid starts on an even character and reaches every even
+k, client 1's every odd k, and each client sends at least 128 messages. The
+bench holds every correction within one count plus 250 ppm, the worst error
+within 12.41 ns (release 1.0's in run r15), the mean within 4 ns of zero
+and, once the rate term of its own 250 ppm fast ``tx_clk`` is taken out,
+within 4 ns of +0.09 count, which is midway to a design half a count off
+either way. Every possible k must be seen on both clients.
