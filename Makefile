@@ -538,13 +538,16 @@ $(ECO_PAIR)/views/client_pair_%.lib: $(ECO_PAIR)/stamp/views
 	$(call timed,views_$*,BUILD=$(ECO_BUILD) LEVEL=client_pair CORNER=$* $(OPENROAD) -log $(ECO_PAIR)/log/6_views_$*.log flow/views.tcl)
 
 # The top: release 1.0's database and parasitics, linked, with the new
-# partition's views and GDS
-ECO_TOP_FILES := 1_synth.v 5_place.odb 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef \
+# partition's views and GDS. The database itself is copied, since sign-off's
+# frozen check takes a link to release 1.0's for that database itself.
+ECO_TOP_FILES := 1_synth.v 5_place.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef \
 	6_final_typ.spef 6_final_fast.spef scan_chains.txt
 $(ECO_TOP)/linked: $(TOP)/6_final.odb $(TOP)/5_2_stitch.odb
 	mkdir -p $(ECO_TOP)
 	for file in $(ECO_TOP_FILES); do test -e $(TOP)/$$file; ln -sfn ../../galium_gmp/$$file $(ECO_TOP)/$$file; done
-	echo $(ECO_TOP_FILES) > $@
+	rm -f $(ECO_TOP)/6_final.odb
+	cp $(TOP)/6_final.odb $(ECO_TOP)/6_final.odb
+	echo $(ECO_TOP_FILES) 6_final.odb > $@
 
 $(ECO_TOP)/stamp/gds: flow/stream.py $(ECO_TOP)/linked $(TOP)/6_final.def $(ECO_PAIR)/views/client_pair.lef $(ECO_PAIR)/6_final.gds
 	$(stamp)

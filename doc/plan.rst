@@ -1173,6 +1173,13 @@ either survivor written into a copy of the RTL, its case fails (``UDP checksum
 8616 not zeroed`` on client 7, ``511 of 511 steps wrong`` on client 3) and
 every other run passes. The mutation check has not been run again with them.
 
+In run r15 the top's run catches 28 of 30 and 19 of 20. Its three survivors
+are of the kinds in the table above: the second stage of pair 2's request
+synchronizer without its reset, ``test_mode`` ignored in the port B enable of
+a buffer (pair 3, client 1), and the tagger's return to IDLE turned into
+another state (pair 1, client 1). We did not switch them on one at a time
+against the ports as we did for run r07's survivors.
+
 Besides the testbench, ``scripts/four_state.sh`` runs a short four-state
 simulation in Icarus with the kit's cell models, in which no control output
 (``client_valid``, ``apb_pready``, ``apb_pslverr``, ``scan_out``) may be
