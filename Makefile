@@ -463,7 +463,7 @@ antenna-strict: $(PAIR)/6_final.gds $(TOP)/6_final.gds
 
 .PHONY: eco-source synth-eco eco-pair-function final-eco gds-eco views-eco signoff-1.0 checks-eco four-state-eco \
 	egress-latency-eco scan-shift-pair-eco scan-shift-top-eco prove-exceptions-eco hold-table-eco flat-timing-eco \
-	clock-schedule-eco antenna-strict-eco
+	clock-schedule-eco antenna-strict-eco frozen-top-eco
 
 eco-source: $(ECO_SRC)/patched
 synth-eco: $(ECO_PAIR)/1_synth.v
@@ -577,7 +577,14 @@ $(ECO_FROZEN): flow/eco_frozen.py $(ECO_PAIR)/eco_changes.json
 # The RTL simulations run from the patched copy of the sources, the rest on
 # the 1.1 databases, as the release's own targets do on 1.0's.
 checks-eco: four-state-eco egress-latency-eco scan-shift-pair-eco scan-shift-top-eco prove-exceptions-eco hold-table-eco \
-	flat-timing-eco clock-schedule-eco antenna-strict-eco
+	flat-timing-eco clock-schedule-eco antenna-strict-eco frozen-top-eco
+
+# The top's database must be release 1.0's, byte for byte. Sign-off's frozen
+# check does not compare a database that equals its start (signoff/pending).
+FROZEN_TOP_START ?= $(TOP)/6_final.odb
+frozen-top-eco: $(ECO_TOP)/linked
+	cmp $(FROZEN_TOP_START) $(ECO_TOP)/6_final.odb
+	@echo "FROZEN TOP PASS: $(ECO_TOP)/6_final.odb is $(FROZEN_TOP_START) byte for byte"
 
 four-state-eco: $(ECO_SRC)/patched
 	BUILD=$(abspath $(ECO_BUILD)) $(ECO_SRC)/scripts/four_state.sh
