@@ -307,6 +307,15 @@ with the netlist from the hand-off, and is written again unchanged. The top has
 no ``tx_clk`` register of its own, so its ``client_*`` budgets keep the clock
 pin as their reference.
 
+Release 1.1, when it is released, changes the partition's GDS, netlist, SPEF
+and Liberty views, and with them the top's GDS and Liberty views. The top's
+own database, LEF, pins, netlist and SDCs stay as in release 1.0, and the
+partition's LEF is the same. ``make handoff`` in the current checkout builds
+release 1.1's hand-off from ``build/eco1``; it has not been run for 1.1 yet. The only change at the ports is
+the PTP correction, which is on average 0.09 count (about 1.4 ns) long in
+1.1 where it was 0.41 count short in 1.0, as the interface specification
+states.
+
 The SRAM views are the kit's own, with Liberty at all three corners. The
 kit's fast SRAM corner is characterized at -55 C and the cells' at -40 C, and
 the fast figures pair them. The top is timed at sign-off on the partitions'

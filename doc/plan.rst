@@ -1212,12 +1212,20 @@ reads and never to the script.
        the block's first character at the pins, the same for every block.
        Every corrected event message gains its residence, timed from the flag
        word write at the SRAM A port to the /S/ at the pins, within one count
-       plus 250 ppm, and the mean error is within half a count plus 250 ppm of
-       0.41 count short
+       plus 250 ppm. In release 1.0 the mean error is within half a count plus
+       250 ppm of 0.41 count short. In release 1.1 (the patched copy) at least
+       256 messages cover every possible k on both clients, the worst error
+       is at most 12.41 ns, and the mean is within 4 ns of zero and, without
+       the bench's rate term, within 4 ns of 0.09 count long
      - limit set to 11 (``EGRESS_LIMIT=11``): ``EGRESS LATENCY 12 cycles,
        2434 samples, limit 11, FAIL``. EGRESS_COUNTS set to 7 and to 9 in a
-       copy of ``ptp_update.v``: ``RESIDENCE ... mean -21.252 ns`` and
-       ``mean 10.748 ns``, both ``FAIL``
+       copy of 1.0's ``ptp_update.v``: ``RESIDENCE ... mean -21.252 ns`` and
+       ``mean 10.748 ns``, both ``FAIL``. The 1.1 bench on 1.0's
+       ``ptp_update.v``: ``RESIDENCE error -12.674 to 3.426 ns, worst 12.674
+       ns, mean -4.498 ns ... FAIL``, and on a copy half a count long:
+       ``RESIDENCE error 3.326 to 19.426 ns ... mean 11.502 ns ... FAIL``.
+       Messages spaced 576 characters apart (one k a client) and a run of
+       76 messages both failed its coverage checks
    * - ``scan_shift.sh``
      - each chain traced in the routed database from ``scan_in`` through every
        flop's SCD to ``scan_out``, in the order of ``scan_chains.txt``, with
@@ -1403,6 +1411,12 @@ before the ECO stage ran:
      - at most 1,721
      - 0
      - the 706 changed nets and the nets at the SRAM pins and ports
+
+The top's database is release 1.0's byte for byte, and sign-off's frozen
+check stops on a final database that equals its start instead of comparing
+it, so the top's frozen check and its four frozen-figure goals stand in
+``signoff/pending`` with a ``tool:`` reason. ``make frozen-top-eco`` compares
+the two databases byte for byte in their place.
 
 The egress bench decides the residence. For release 1.1 it sends event
 messages 578 characters apart (nine superblocks and two characters), so

@@ -335,3 +335,26 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,043,926 (cells, without partitions)
+   * - r16
+     - 5a18833
+     - client_pair
+     - release 1.1's residence ECO on run r15's routed partition (340 cells
+       added, 397 removed, 1,562 nets rerouted): SIGNOFF PASS (31 checks)
+     - +0.549 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 452,867 (cells, without macros)
+   * - r16
+     - 5a18833
+     - galium_gmp
+     - release 1.0's top database with the 1.1 partition: SIGNOFF OPEN (29
+       checks passed; frozen and its goals pending on a fault of the
+       sign-off command)
+     - +0.143 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - 1,043,926 (cells, without partitions)

@@ -44,3 +44,18 @@ galium_gmp,setup_slack_ns,0.142915
 galium_gmp,synth_cells,46442
 galium_gmp,timed_endpoints,44514
 galium_gmp,wire_length_um,4.81741e+06
+galium_gmp-eco1,bench_client_mbaud,1250.01
+galium_gmp-eco1,bench_odu_gbps,14.719
+galium_gmp-eco1,cell_area_um2,1.04393e+06
+galium_gmp-eco1,core_area_um2,6.113e+06
+galium_gmp-eco1,die_area_um2,6.15896e+06
+galium_gmp-eco1,excepted_endpoints,6548
+galium_gmp-eco1,exceptions,18
+galium_gmp-eco1,hold_slack_ns,0.026502
+galium_gmp-eco1,max_delays_ns,84.691
+galium_gmp-eco1,period_ns,8.695
+galium_gmp-eco1,power_mw,179.816
+galium_gmp-eco1,setup_slack_ns,0.142915
+galium_gmp-eco1,synth_cells,46442
+galium_gmp-eco1,timed_endpoints,44514
+galium_gmp-eco1,wire_length_um,4.81741e+06
