@@ -8,7 +8,9 @@ um (6,158,959 um², ratio 6.001), solved at the specification's starting
 utilization in run r10, and the LEF in the hand-off gives it exactly. The block
 uses every layer up to TopMetal2, so nothing of the chip is routed over it.
 These notes go with release 1.0, commit ``c36a735``, whose GDS, views and
-figures come from run r15.
+figures come from run r15, and with release 1.1, commit ``6a9d523`` (run
+r17), whose changes are listed at the end of the Hand-off section and under
+Sign-off.
 
 Clocks
 ======
@@ -307,11 +309,12 @@ with the netlist from the hand-off, and is written again unchanged. The top has
 no ``tx_clk`` register of its own, so its ``client_*`` budgets keep the clock
 pin as their reference.
 
-Release 1.1, when it is released, changes the partition's GDS, netlist, SPEF
-and Liberty views, and with them the top's GDS and Liberty views. The top's
-own database, LEF, pins, netlist and SDCs stay as in release 1.0, and the
-partition's LEF is the same. ``make handoff`` in the current checkout builds
-release 1.1's hand-off from ``build/eco1``; it has not been run for 1.1 yet. The only change at the ports is
+Release 1.1 changes the partition's GDS, netlist, SPEF and Liberty views,
+and with them the top's GDS and Liberty views. The top's own database, LEF,
+pins, netlist and SDCs stay as in release 1.0, and the partition's LEF is
+the same. ``make handoff`` in the current checkout builds release 1.1's
+hand-off from ``build/eco1``; it passed on run r17's databases, with every
+SDC read back. The only change at the ports is
 the PTP correction, which is on average 0.09 count (about 1.4 ns) long in
 1.1 where it was 0.41 count short in 1.0, as the interface specification
 states.
@@ -388,6 +391,19 @@ The project's own checks in the same run passed as well.
    * - Antennas, the kit's deck made strict about diodes (ratio 220)
      - no marker
      - 16 marks on four gate shapes, worst ratio 201.40
+
+Release 1.1 was built by one ``make signoff`` from a clean checkout of
+commit ``6a9d523`` (run r17), which rebuilt release 1.0's databases byte for
+byte and applied the ECO. The partition's configuration
+``client_pair-eco1`` gave SIGNOFF PASS on 31 checks (setup +0.549 ns, hold
++0.044 ns), and its release run passed. The top's configuration
+``galium_gmp-eco1`` gave SIGNOFF OPEN: 30 checks pass, setup +0.143 ns and
+hold +0.027 ns as in 1.0, and the frozen check and the goals on its figures
+stand pending because the sign-off command's frozen check stops on a
+database that equals its start, which the top's is. The project's
+byte-for-byte comparison of the top's database (``make frozen-top-eco``)
+passes in their place, and the top's release run fails on those items
+alone. Every own check of the run passed on the 1.1 databases.
 
 Some checks see less than the whole block. The top's DRC runs without the
 kit's extra rules, as the sign-off command does for a design of over 10,000

@@ -358,3 +358,27 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,043,926 (cells, without partitions)
+   * - r17
+     - 6a9d523
+     - client_pair
+     - release 1.1: one clean ``make signoff`` rebuilt release 1.0 and the
+       ECO byte for byte (runs r15 and r16): SIGNOFF PASS (31 checks), and
+       the release run passes
+     - +0.549 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 452,867 (cells, without macros)
+   * - r17
+     - 6a9d523
+     - galium_gmp
+     - release 1.1's top in the same run: SIGNOFF OPEN (30 checks passed;
+       frozen and its goals pending on a fault of the sign-off command),
+       and the release run fails on those alone
+     - +0.143 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     - 1,043,926 (cells, without partitions)
