@@ -35,6 +35,7 @@ ECO_SRC := $(ECO_BUILD)/src
 ECO_PAIR := $(ECO_BUILD)/client_pair
 ECO_TOP := $(ECO_BUILD)/galium_gmp
 ECO_PATCH := eco/$(ECO).patch
+ECO_NETLIST_PATCH := eco/$(ECO)_residence.v
 ECO_COPIED := rtl tb model tests scripts flow
 ECO_SOURCES := $(shell find $(ECO_COPIED) -type f ! -name '*.pyc' | sort)
 ECO_PAIR_RTL := $(addprefix $(ECO_SRC)/,$(COMMON_RTL) $(PAIR_RTL))
@@ -499,14 +500,15 @@ $(ECO_PAIR)/changed.txt: $(ECO_PAIR)/stamp/compare
 	$(call timed,eco_compare,DESIGN=client_pair CHANGED=$@ LIBERTY="$(SRAM_LIBERTY_SLOW) $(CELL_LIBERTY_SLOW)" \
 	  OLD_FILES="$(COMMON_RTL) $(PAIR_RTL)" NEW_FILES="$(ECO_PAIR_RTL)" yosys -q -l $(ECO_PAIR)/log/eco_compare.log -c flow/eco_compare.tcl)
 
-# Their new cones against the routed netlist
+# Their netlist patch on the routed netlist, proved against the new synthesis
 $(PAIR)/6_final.v: $(PAIR)/6_final.odb ;
-$(ECO_PAIR)/stamp/diff: flow/eco_diff.py $(PAIR)/6_final.v $(ECO_PAIR)/1_synth.v $(ECO_PAIR)/changed.txt
+$(ECO_PAIR)/stamp/diff: flow/eco_diff.py flow/eco_patch.py $(ECO_NETLIST_PATCH) $(PAIR)/6_final.v $(ECO_PAIR)/1_synth.v \
+	  $(ECO_PAIR)/changed.txt
 	$(stamp)
 $(ECO_PAIR)/eco_changes.json: $(ECO_PAIR)/stamp/diff
 	$(call timed,eco_diff,python3 flow/eco_diff.py --routed $(PAIR)/6_final.v --synth $(ECO_PAIR)/1_synth.v --top client_pair \
-	  --liberty $(CELL_LIBERTY_SLOW) $(SRAM_LIBERTY_SLOW) --prefix $(ECO) --changed $(ECO_PAIR)/changed.txt --out $@ \
-	  | tee $(ECO_PAIR)/log/eco_diff.log)
+	  --liberty $(CELL_LIBERTY_SLOW) $(SRAM_LIBERTY_SLOW) --prefix $(ECO) --changed $(ECO_PAIR)/changed.txt \
+	  --patch $(ECO_NETLIST_PATCH) --out $@ | tee $(ECO_PAIR)/log/eco_diff.log)
 
 # The change on release 1.0's routed partition, then fill, extraction and views
 $(ECO_PAIR)/stamp/eco: flow/eco_function.tcl flow/reroute.tcl $(PAIR_CORNERS) $(PAIR)/6_final.odb $(ECO_PAIR)/eco_changes.json

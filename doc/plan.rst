@@ -1345,15 +1345,18 @@ own on the partition's released routed database
    * - ``synth``
      - the patched RTL synthesized by the release's own script
    * - ``eco_diff``
-     - each changed register's new fan-in cone taken from the new netlist,
-       down to the first signal that the routed netlist already computes in
-       the same structure (buffers and drive strengths aside), whose driver
-       is reused. Cells of the routed netlist that then drive nothing are
-       removed, with the buffers and diodes on their nets.
+     - the netlist patch ``eco/eco1_residence.v`` put on each client's
+       residence bank: the register's old next state plus one whenever it
+       loads. The old next state is each data pin's net in the routed
+       netlist, and the load term is the first net of the old cones, or its
+       complement, for which the patched next state is proved equal to the
+       new netlist's on all 17 bits (``flow/eco_patch.py``, with z3). The
+       patch maps to 36 cells a client, and no cell of the routed netlist
+       falls dead.
    * - ``eco_function``
      - the change list applied to the routed database. A changed net with
        more than the library's 8 loads gets a buffer for each group of up to
-       8 loads (five nets and 12 buffers here). New cells are placed in free
+       8 loads (one net and two buffers here). New cells are placed in free
        sites with every other cell locked, and only the changed nets
        routed again, with the nets at the SRAM pins and ports, whose off-grid
        wires the router can't read back. Antenna repair is repeated on the
@@ -1364,6 +1367,17 @@ own on the partition's released routed database
      - the partition's GDS, LEF and Liberty at three corners. The top keeps
        release 1.0's database and parasitics, and its GDS is assembled again
        with the partition's new one.
+
+Why a patch rather than the new cones. The RTL change sets the residence's
+lowest bit, so synthesis builds a new adder and the new cones share little
+structure with the routed ones: copying them down to the first signal of
+the same structure took 164 cells a client and left 115 dead (runs r16 and
+r17, release 1.1's first ECO). The patch keeps every old cell and adds an
+incrementer behind the old next state. It lengthens the residence paths by
+up to 2.8 ns at the slow corner, and the worst of them keeps 3.3 ns of
+setup slack (5.8 ns before). The dead-cell sweep now also counts only cells that
+were live before the change: the first ECO's sweep removed the clock tree's
+167 dummy loads as well, which drive nothing by design.
 
 We compare the registers at the RTL because synthesis maps unchanged logic
 differently from one run to the next. Run on the two synthesized netlists,
@@ -1378,9 +1392,9 @@ Each level has a sign-off configuration of its own for release 1.1
 (``signoff/client_pair-eco1.toml`` and ``signoff/galium_gmp-eco1.toml``),
 with the same locked limits, the patched RTL as its design and a ``[frozen]``
 table on release 1.0's database. The partition keeps its ports, pins, pin
-order, outline, placement and clock tree, less the cells that the change
-list removes, which ``flow/eco_frozen.py`` lists under ``except``. The top
-keeps everything. The ECO's own targets were set from the change list
+order, outline, placement and clock tree. ``flow/eco_frozen.py`` writes
+the table from the change list and would list a removed cell under
+``except``; the patch removes none. The top keeps everything. The ECO's own targets were set from the change list
 before the ECO stage ran:
 
 .. list-table:: ECO targets
@@ -1392,11 +1406,11 @@ before the ECO stage ran:
      - Top
      - Source
    * - cells added
-     - at most 340
+     - at most 74
      - 0
-     - change list (164 a client) and 12 fanout buffers
+     - change list (36 a client) and two fanout buffers
    * - cells removed
-     - at most 397
+     - 0
      - 0
      - change list
    * - cells moved
@@ -1408,9 +1422,9 @@ before the ECO stage ran:
      - 0
      - no repair in the stage
    * - nets rerouted
-     - at most 1,721
+     - at most 1,128
      - 0
-     - the 706 changed nets and the nets at the SRAM pins and ports
+     - the 110 changed nets and the 1,018 nets at the SRAM pins and ports
 
 The top's database is release 1.0's byte for byte, and sign-off's frozen
 check stops on a final database that equals its start instead of comparing

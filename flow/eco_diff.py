@@ -8,8 +8,12 @@ signature on, so the routed netlist's sizing, buffering and hold repair
 don't count as change. A register pin whose signature differs between the
 two is changed. Its new fan-in cone is built from gates of the new netlist
 until it meets a signature that the routed netlist already has, whose driver
-is then reused. Gates of the routed netlist that drive no live pin
-afterwards are removed.
+is then reused. Gates of the routed netlist that the change leaves driving
+no live pin are removed.
+
+With --patch, the changed registers take a hand-written patch on their old
+next state instead of their new cones (flow/eco_patch.py), which is proved
+exact against the new netlist before it is listed.
 
 The result is a JSON file of new cells with their connections, register pins
 to move to new nets, and cells to remove.
@@ -184,6 +188,48 @@ def source_of(netlist, bit):
         bit = netlist.pin_bit(name, netlist.inputs(name)[0])
 
 
+def reference(netlist, bit):
+    """How the change list names the driver of a routed netlist's bit."""
+    driver = netlist.driver.get(bit)
+    if driver is None:
+        sys.exit(f"eco_diff: routed bit {bit} has no driver")
+    if driver[0] == "port":
+        return {"port": driver[1], "index": driver[2]}
+    return {"inst": driver[1], "pin": driver[2]}
+
+
+def patch_cells(routed, synth, changed, args, new_cells, new_nets):
+    """The patch's cells for the changed registers, with the register pins that move to them."""
+    import eco_patch
+    liberty = next((path for path in args.liberty if "sg13g2_stdcell" in path), None)
+    if liberty is None:
+        sys.exit("eco_diff: a patch needs the cell library's Liberty")
+    if any(pin != "D" or kind != "cell" for (kind, name, pin), _ in changed):
+        sys.exit("eco_diff: a patch serves register data pins only")
+    banks, log = eco_patch.apply(routed, synth, [name for (_, name, _), _ in changed], args.patch, liberty)
+    moves = []
+    for bank, names, netlist, refs in banks:
+        nets = {}
+
+        def pin_ref(bit):
+            if bit in refs:
+                return reference(routed, refs[bit][1])
+            if bit in ("0", "1"):
+                sys.exit(f"eco_diff: the patch of {bank} ties a pin to a constant")
+            if bit not in nets:
+                nets[bit] = f"{args.prefix}_net{len(new_nets)}"
+                new_nets[(bank, bit)] = nets[bit]
+            return {"net": nets[bit]}
+
+        for name in sorted(netlist.cells, key=lambda cell: (len(cell), cell)):
+            cell = netlist.cells[name]
+            pins = {pin: pin_ref(bits[0]) for pin, bits in cell["connections"].items()}
+            new_cells[(bank, name)] = {"name": f"{args.prefix}_{len(new_cells)}", "master": cell["type"], "pins": pins}
+        for index, bit in enumerate(netlist.ports["next_new"]["bits"]):
+            moves.append({"kind": "cell", "name": names[index], "pin": "D", "to": pin_ref(bit)})
+    return moves, log
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
@@ -193,6 +239,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--changed", required=True, help="registers whose next state changed, one a line")
+    parser.add_argument("--patch", help="patch module that gives the changed registers their next state "
+                        "from the old one (flow/eco_patch.py), in place of their new cones")
     args = parser.parse_args()
 
     routed = read_netlist(args.routed, args.liberty, args.top)
@@ -276,8 +324,13 @@ def main():
 
     queue = deque()
     moves = []
-    for (kind, name, pin), bit in changed:
-        moves.append({"kind": kind, "name": name, "pin": pin, "to": net_for(bit)})
+    if args.patch:
+        patch_moves, patch_log = patch_cells(routed, synth, changed, args, new_cells, new_nets)
+        moves.extend(patch_moves)
+        print("\n".join(patch_log))
+    else:
+        for (kind, name, pin), bit in changed:
+            moves.append({"kind": kind, "name": name, "pin": pin, "to": net_for(bit)})
     while queue:
         bit = queue.popleft()
         kind, name, pin = synth.driver[bit]
@@ -296,37 +349,40 @@ def main():
                 pins[cell_pin] = net_for(bits[0])
         new_cells[name] = {"name": f"{args.prefix}_{len(new_cells)}", "master": cell["type"], "pins": pins}
 
-    # Live cells of the routed netlist afterwards
-    moved = {(kind, name, pin) for (kind, name, pin), _ in changed}
-    live = set()
-    roots = []
-    for name, cell in routed.cells.items():
-        if routed.kind(name) != "boundary":
-            continue
-        for pin in routed.inputs(name):
-            if ("cell", name, pin) not in moved:
-                roots.extend(routed.cells[name]["connections"][pin])
-    for name, port in routed.ports.items():
-        if port["direction"] == "output":
-            for index, bit in enumerate(port["bits"]):
-                if ("port", name, index) not in moved:
-                    roots.append(bit)
-    for cell in new_cells.values():
-        for pin in cell["pins"].values():
-            if "inst" in pin:
-                roots.append(routed.pin_bit(pin["inst"], pin["pin"]))
-    while roots:
-        bit = roots.pop()
-        driver = routed.driver.get(bit)
-        if driver is None or driver[0] == "port":
-            continue
-        name = driver[1]
-        if name in live or routed.kind(name) == "boundary":
-            continue
-        live.add(name)
-        roots.extend(routed.pin_bit(name, pin) for pin in routed.inputs(name))
-    removed = sorted(name for name in routed.cells
-                     if routed.kind(name) in ("gate", "transparent", "tie") and name not in live)
+    # Cells that the change leaves dead
+    # Only cells that were live before count: the clock tree's dummy loads
+    # drive nothing by design and stay.
+    def live_cells(moved, extra_roots):
+        live = set()
+        roots = list(extra_roots)
+        for name, cell in routed.cells.items():
+            if routed.kind(name) != "boundary":
+                continue
+            for pin in routed.inputs(name):
+                if ("cell", name, pin) not in moved:
+                    roots.extend(routed.cells[name]["connections"][pin])
+        for name, port in routed.ports.items():
+            if port["direction"] == "output":
+                for index, bit in enumerate(port["bits"]):
+                    if ("port", name, index) not in moved:
+                        roots.append(bit)
+        while roots:
+            bit = roots.pop()
+            driver = routed.driver.get(bit)
+            if driver is None or driver[0] == "port":
+                continue
+            name = driver[1]
+            if name in live or routed.kind(name) == "boundary":
+                continue
+            live.add(name)
+            roots.extend(routed.pin_bit(name, pin) for pin in routed.inputs(name))
+        return live
+
+    new_roots = [routed.pin_bit(pin["inst"], pin["pin"])
+                 for cell in new_cells.values() for pin in cell["pins"].values() if "inst" in pin]
+    new_roots += [routed.pin_bit(move["to"]["inst"], move["to"]["pin"]) for move in moves if "inst" in move["to"]]
+    live_after = live_cells({(kind, name, pin) for (kind, name, pin), _ in changed}, new_roots)
+    removed = sorted(live_cells(set(), []) - live_after)
 
     # Diodes on removed nets go with them
     removed_bits = set()

@@ -17,13 +17,16 @@ lines = [
     "[frozen]",
     f'start = "{args.start}"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
-    "except = [",
 ]
-lines += [f'    "{name}",' for name in removed]
-lines += [
-    "]",
-    'reason = "the removed cells are the old fan-in cones of the changed registers, with the buffers and'
-    ' diodes on their nets, which drive nothing once the registers take their new cones"',
-]
+if removed:
+    lines += ["except = ["]
+    lines += [f'    "{name}",' for name in removed]
+    lines += [
+        "]",
+        'reason = "the removed cells are the old fan-in cones of the changed registers, with the buffers and'
+        ' diodes on their nets, which drive nothing once the registers take their new cones"',
+    ]
+else:
+    lines += ['reason = "the ECO only adds cells, so no start cell is listed as an exception"']
 with open(args.out, "w") as handle:
     handle.write("\n".join(lines) + "\n")

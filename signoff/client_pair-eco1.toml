@@ -125,15 +125,16 @@ name = "scan_*"
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# ECO targets: the change list of flow/eco_diff.py, and a buffer for each
-# group of up to 8 loads on the changed nets over the fanout limit
+# ECO targets: the change list of flow/eco_diff.py (the netlist patch of
+# eco/eco1_residence.v, 36 cells a client), and a buffer for each group of up
+# to 8 loads on the changed nets over the fanout limit (two here)
 [[goal]]
 figure = "cells_added"
-max = 340
+max = 74
 
 [[goal]]
 figure = "cells_removed"
-max = 397
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -143,8 +144,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The changed nets and every net at the SRAM pins and ports, which the stage
-# routes again because the router can't read back their off-grid wires
+# The 110 changed nets and the 1,018 nets at the SRAM pins and ports, which
+# the stage routes again because the router can't read back their off-grid
+# wires
 [[goal]]
 figure = "nets_rerouted"
-max = 1721
+max = 1128
