@@ -312,9 +312,11 @@ pin as their reference.
 Release 1.1 changes the partition's GDS, netlist, SPEF and Liberty views,
 and with them the top's GDS and Liberty views. The top's own database, LEF,
 pins, netlist and SDCs stay as in release 1.0, and the partition's LEF is
-the same. ``make handoff`` in the current checkout builds release 1.1's
+the same. ``make handoff`` at commit ``6a9d523`` builds release 1.1's
 hand-off from ``build/eco1``; it passed on run r17's databases, with every
-SDC read back. The only change at the ports is
+SDC read back. Later sources build the same change as a netlist patch of
+74 cells (run r19), which has not been handed off or released, so the
+views to integrate are release 1.1's from ``6a9d523``. The only change at the ports is
 the PTP correction, which is on average 0.09 count (about 1.4 ns) long in
 1.1 where it was 0.41 count short in 1.0, as the interface specification
 states.

@@ -1368,16 +1368,17 @@ own on the partition's released routed database
        release 1.0's database and parasitics, and its GDS is assembled again
        with the partition's new one.
 
-Why a patch rather than the new cones. The RTL change sets the residence's
-lowest bit, so synthesis builds a new adder and the new cones share little
-structure with the routed ones: copying them down to the first signal of
-the same structure took 164 cells a client and left 115 dead (runs r16 and
-r17, release 1.1's first ECO). The patch keeps every old cell and adds an
-incrementer behind the old next state. It lengthens the residence paths by
-up to 2.8 ns at the slow corner, and the worst of them keeps 3.3 ns of
-setup slack (5.8 ns before). The dead-cell sweep now also counts only cells that
-were live before the change: the first ECO's sweep removed the clock tree's
-167 dummy loads as well, which drive nothing by design.
+We use a patch rather than the new cones because the RTL change sets the
+residence adder's lowest bit, so synthesis builds a new adder whose cones
+share little structure with the routed ones. Copying them down to the first
+signal of the same structure took 164 cells a client and left 115 dead
+(runs r16 and r17, release 1.1's first ECO). The patch keeps every old cell
+and adds an incrementer behind the old next state. It lengthens the
+residence paths by up to 2.8 ns at the slow corner, and the worst of them
+keeps 3.3 ns of setup slack (5.8 ns before). The dead-cell sweep now counts
+only cells that were live before the change, because the first ECO's sweep
+also removed the clock tree's 167 dummy loads, which drive nothing by
+design.
 
 We compare the registers at the RTL because synthesis maps unchanged logic
 differently from one run to the next. Run on the two synthesized netlists,

@@ -382,3 +382,27 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,043,926 (cells, without partitions)
+   * - r18
+     - 4b71912
+     - client_pair
+     - a clean ``make signoff`` on a machine about half as fast as run
+       r17's: release 1.0's partition to GDS in about 35 minutes; the top
+       can't reach sign-off within the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - r19
+     - 249f41b
+     - client_pair
+     - release 1.1's ECO as a netlist patch on run r18's partition (74
+       cells added, 0 removed, 679 nets rerouted): SIGNOFF PASS (31 checks,
+       release run); the top not assembled
+     - +0.541 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 457,000 (cells, without macros)

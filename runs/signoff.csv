@@ -16,19 +16,19 @@ client_pair,timed_endpoints,17518
 client_pair,wire_length_um,1.17031e+06
 client_pair-eco1,bench_client_mbaud,1250.01
 client_pair-eco1,bench_odu_gbps,14.719
-client_pair-eco1,cell_area_um2,452867
+client_pair-eco1,cell_area_um2,457000
 client_pair-eco1,core_area_um2,1.1193e+06
 client_pair-eco1,die_area_um2,1.14917e+06
 client_pair-eco1,excepted_endpoints,5248
 client_pair-eco1,exceptions,16
-client_pair-eco1,hold_slack_ns,0.043591
+client_pair-eco1,hold_slack_ns,0.05083
 client_pair-eco1,max_delays_ns,64.691
 client_pair-eco1,period_ns,8.695
-client_pair-eco1,power_mw,27.0797
-client_pair-eco1,setup_slack_ns,0.54933
+client_pair-eco1,power_mw,28.1357
+client_pair-eco1,setup_slack_ns,0.541479
 client_pair-eco1,synth_cells,26688
 client_pair-eco1,timed_endpoints,17518
-client_pair-eco1,wire_length_um,1.17835e+06
+client_pair-eco1,wire_length_um,1.17327e+06
 galium_gmp,bench_client_mbaud,1250.01
 galium_gmp,bench_odu_gbps,14.719
 galium_gmp,cell_area_um2,1.04393e+06
