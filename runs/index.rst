@@ -406,3 +406,15 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 457,000 (cells, without macros)
+   * - r20
+     - 57ed17a
+     - client_pair
+     - a clean ``make signoff`` of the netlist patch: release 1.0's
+       partition and the ECO rebuilt byte for byte as runs r18 and r19;
+       stopped by the end of the session in the top's release 1.0 stages
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -1,5 +1,5 @@
 Grid at the band's lowest rail, clock slew in the tree, last stages tried
-========================================================================
+=========================================================================
 
 Run r13 rebuilds the top from its grid stage on, with the partition of run
 r12 unchanged, at 8 threads (``make gds-top views-top THREADS=8``), after

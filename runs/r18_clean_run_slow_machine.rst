@@ -43,9 +43,11 @@ and was set to the lowest scheduling priority, so its top figures are
 upper bounds. Even at twice run r17's times, the top's remaining stages
 (3 h 39 min from detailed routing to GDS in run r17) take over seven
 hours, so the run can't reach the top's sign-off before the session
-ends. It was left running so that a later session with the same build
-folder can go on from the last stage it finished, since make redoes a stage
-only when its inputs' content changes.
+ends. It was left running, from 00:02 UTC beside run r20, so that a later
+session with the same build folder can go on from the last stage it
+finished, since make redoes a stage only when its inputs' content changes.
+It finished the top's detailed routing (5,298 s) and release 1.0's ECO
+stage (7,766 s) and was in the last sizing stage when the session ended.
 
 What it gave:
 

@@ -174,7 +174,10 @@ where they recorded ``249f41b``. The change list, the patched netlist, the
 ECO and final databases, the final netlist and DEF, and the LEF and three
 Liberty views of the two builds are byte for byte the same (``md5sum``), and
 the clone stayed clean. The GDS and SPEF carry dates and were not compared.
-The figures above are those of the first build.
+The figures above are those of the first build. Run r20, a clean ``make
+signoff`` of commit ``57ed17a`` on an empty build folder, then rebuilt
+release 1.0's partition and this ECO's change list and databases, byte for
+byte the same again.
 
 What was not run
 ----------------
