@@ -315,8 +315,13 @@ pins, netlist and SDCs stay as in release 1.0, and the partition's LEF is
 the same. ``make handoff`` at commit ``6a9d523`` builds release 1.1's
 hand-off from ``build/eco1``; it passed on run r17's databases, with every
 SDC read back. Later sources build the same change as a netlist patch of
-74 cells (run r19), which has not been handed off or released, so the
-views to integrate are release 1.1's from ``6a9d523``. The only change at the ports is
+74 cells (run r19), which has not been released, so the views to
+integrate are release 1.1's from ``6a9d523``. The patched partition's
+Liberty views must not be integrated: their slow view gives ``core_rst_n``
+a setup constraint of 7.489 ns against ``tx_clk`` (4.887 ns in release
+1.0), from the reset's scan-bypass path to the residence registers that the
+patch lengthens, and the top signed off on them misses setup by 0.472 ns on
+that pin (run r21). The only change at the ports is
 the PTP correction, which is on average 0.09 count (about 1.4 ns) long in
 1.1 where it was 0.41 count short in 1.0, as the interface specification
 states.

@@ -418,3 +418,17 @@ clocks. A dash means the stage was not reached.
      - -
      - -
      - -
+   * - r21
+     - fbfcb94
+     - galium_gmp
+     - run r18's build folder taken up again with the sources of
+       ``249f41b``: the top to GDS and assembled with the patched
+       partition; the partition's release run passes, the top's sign-off
+       fails setup on ``core_rst_n`` through the partition's views (flat
+       timing passes)
+     - -0.472 (sign-off, views); +0.143 (flat)
+     - -0.472
+     - +0.027
+     - 0
+     - 0
+     - 1,043,926 (top cells, without macros)

@@ -35,3 +35,9 @@ checks. A later session that finds the same build
 folder can go on with the same command in the same clone: make redoes only
 the stages whose inputs' content changed, and every stage it finished is
 saved.
+
+The run was taken up again in the session of run r21 with the same
+command, at the lowest scheduling priority beside run r21. Its top ECO
+stage took 8,058 s and its last sizing stage 6,533 s, and its
+``6_4_eco.odb`` and ``6_4_eco_timing.odb`` are byte for byte run r21's. It
+was in the top's antenna rounds when that session's work was landed.
