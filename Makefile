@@ -532,12 +532,14 @@ $(ECO_PAIR)/6_final.gds: $(ECO_PAIR)/stamp/gds
 	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds \
 	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map 2>&1 | tee $(ECO_PAIR)/log/6_gds.log)
 
+# The partition's 1.1 Liberty views are functional: test_mode at 0
+# (flow/views.tcl says why).
 $(ECO_PAIR)/stamp/views: flow/views.tcl flow/spef.tcl $(PAIR_SETTINGS) $(PAIR_SDC) $(ECO_PAIR)/6_final.odb
 	$(stamp)
 $(ECO_PAIR)/views/client_pair.lef: $(ECO_PAIR)/stamp/views
 	$(call timed,views_lef,BUILD=$(ECO_BUILD) LEVEL=client_pair CORNER=none $(OPENROAD) -log $(ECO_PAIR)/log/6_views_lef.log flow/views.tcl)
 $(ECO_PAIR)/views/client_pair_%.lib: $(ECO_PAIR)/stamp/views
-	$(call timed,views_$*,BUILD=$(ECO_BUILD) LEVEL=client_pair CORNER=$* $(OPENROAD) -log $(ECO_PAIR)/log/6_views_$*.log flow/views.tcl)
+	$(call timed,views_$*,BUILD=$(ECO_BUILD) LEVEL=client_pair CORNER=$* VIEWS_TEST_MODE=0 $(OPENROAD) -log $(ECO_PAIR)/log/6_views_$*.log flow/views.tcl)
 
 # The top: release 1.0's database and parasitics, linked, with the new
 # partition's views and GDS. The database itself is copied, since sign-off's

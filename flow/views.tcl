@@ -21,6 +21,16 @@ read_views $corner
 read_db [file join $build_dir 6_final.odb]
 set ::clock_tree_built 1
 read_constraints
+# A timing model keeps each path's delay but not its exception. With
+# test_mode free, the reset pins reach every register of their domain
+# through the synchronizers' scan bypass, which the flow bounds by the 40 ns
+# shift period, and the model would give those paths to the level above as
+# function constraints. VIEWS_TEST_MODE=0 writes the functional views that
+# release 1.1 hands off (see the specification's Release 1.1 section);
+# release 1.0's views are written without it.
+if {[info exists ::env(VIEWS_TEST_MODE)]} {
+    set_case_analysis $::env(VIEWS_TEST_MODE) [get_ports test_mode]
+}
 set_parasitics
 read_spef [corner_spef [file join $build_dir 6_final.spef] $corner]
 report_clock_latency -digits 3
