@@ -316,12 +316,17 @@ the same. ``make handoff`` at commit ``6a9d523`` builds release 1.1's
 hand-off from ``build/eco1``; it passed on run r17's databases, with every
 SDC read back. Later sources build the same change as a netlist patch of
 74 cells (run r19), which has not been released, so the views to
-integrate are release 1.1's from ``6a9d523``. The patched partition's
-Liberty views must not be integrated: their slow view gives ``core_rst_n``
-a setup constraint of 7.489 ns against ``tx_clk`` (4.887 ns in release
-1.0), from the reset's scan-bypass path to the residence registers that the
-patch lengthens, and the top signed off on them misses setup by 0.472 ns on
-that pin (run r21). The only change at the ports is
+integrate are release 1.1's from ``6a9d523``. For the patched partition,
+Liberty views written as release 1.0's give ``core_rst_n`` a setup
+constraint of 7.489 ns against ``tx_clk`` at the slow corner (4.887 ns in
+release 1.0), from the reset's scan-bypass path to the residence registers
+that the patch lengthens, and a top timed on them misses setup by 0.472 ns
+on that pin (run r21). From commit ``7e74c95`` the partition's 1.1 views
+are written with ``test_mode`` at 0, for functional mode, and the top meets
+setup on them (+0.143 ns, run r21). A chip that times its test mode on
+these views does not see the reset pins' paths that ``test_mode`` opens
+inside the partition; the partition's own shift-mode sign-off times them
+within the 40 ns shift period. The only change at the ports is
 the PTP correction, which is on average 0.09 count (about 1.4 ns) long in
 1.1 where it was 0.41 count short in 1.0, as the interface specification
 states.

@@ -1364,9 +1364,10 @@ own on the partition's released routed database
    * - ``final``
      - the release's own final stage: fill, extraction, netlist, SPEF
    * - GDS and views
-     - the partition's GDS, LEF and Liberty at three corners. The top keeps
-       release 1.0's database and parasitics, and its GDS is assembled again
-       with the partition's new one.
+     - the partition's GDS, LEF and Liberty at three corners, the Liberty
+       with ``test_mode`` at 0 (below). The top keeps release 1.0's database
+       and parasitics, and its GDS is assembled again with the partition's
+       new one.
 
 We use a patch rather than the new cones because the RTL change sets the
 residence adder's lowest bit, so synthesis builds a new adder whose cones
@@ -1379,6 +1380,23 @@ keeps 3.3 ns of setup slack (5.8 ns before). The dead-cell sweep now counts
 only cells that were live before the change, because the first ECO's sweep
 also removed the clock tree's 167 dummy loads, which drive nothing by
 design.
+
+The partition's 1.1 Liberty views are written for functional mode, with
+``test_mode`` at 0, where release 1.0's are written with it free. A timing
+model keeps each path's delay but drops its exception. With ``test_mode``
+free, each reset pin reaches every register of its domain through the
+synchronizers' scan bypass, a path that the partition bounds by the 40 ns
+shift period, and the model turns it into a setup constraint of the pin
+that the top times within one function period. The patch lengthens that
+path to the residence registers by up to 4.15 ns, which took the slow
+view's constraint of ``core_rst_n`` against ``tx_clk`` from 4.887 to 7.489
+ns and the top's sign-off to -0.472 ns on that pin (run r21). With
+``test_mode`` at 0 the constraint is the synchronizers' own, -0.042 ns.
+The top then times its shift mode with functional views: the reset pins'
+paths into a partition's registers that ``test_mode`` opens are not timed
+through the views at the top. The partition's own shift-mode sign-off
+times them from its pins within the 40 ns shift period (8.56 ns the
+longest at the slow corner), and the top adds at most 1.68 ns to the pin.
 
 We compare the registers at the RTL because synthesis maps unchanged logic
 differently from one run to the next. Run on the two synthesized netlists,

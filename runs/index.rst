@@ -423,11 +423,12 @@ clocks. A dash means the stage was not reached.
      - galium_gmp
      - run r18's build folder taken up again with the sources of
        ``249f41b``: the top to GDS and assembled with the patched
-       partition; the partition's release run passes, the top's sign-off
-       fails setup on ``core_rst_n`` through the partition's views (flat
-       timing passes)
-     - -0.472 (sign-off, views); +0.143 (flat)
-     - -0.472
+       partition; the partition's release run passes; the top's sign-off
+       fails setup on ``core_rst_n`` through the partition's views, and
+       with the functional views of ``7e74c95`` passes all but the tool rows
+       and the record of power
+     - +0.143 (sign-off, functional views); -0.472 (views of ``249f41b``)
+     - 0 (functional views)
      - +0.027
      - 0
      - 0

@@ -1,5 +1,5 @@
-Run r21: the top assembled with the netlist patch, and its timing miss
-======================================================================
+Run r21: the top assembled with the netlist patch, and functional views
+=======================================================================
 
 Run r21 takes up run r18's build folder again. Run r18 was a clean ``make
 signoff THREADS=8`` of commit ``4b71912`` (sources of ``5a18833``), stopped
@@ -74,7 +74,8 @@ by side (5 cores each), and ``make checks-eco``.
        frozen, slack, goals, record; not applicable: rebuilt, faults``
      - as above
 
-The top's setup miss is new, and it is the patch's. At the top,
+Both top runs above read the partition's views as ``249f41b`` writes
+them. The top's setup miss is new, and it is the patch's. At the top,
 ``core_rst_n`` has one ``core_clk`` period (8.695 ns) to each partition's
 pin, and the partition's slow Liberty view gives that pin a setup
 constraint to ``tx_clk`` of 7.489 ns, where release 1.0's view gave 4.887
@@ -92,13 +93,12 @@ bypass to each client's residence register. The views are written with
 partition that path exists and is bounded by the 40 ns shift period. The
 timing model keeps the path's delay but not that bound, and the top reads
 it as a function path. The patch's incrementer sits behind the old next
-state and adds up to 3.07 ns to it (``residence[16]`` of client 0: 7.036
-ns from the pin, 3.967 ns on release 1.0's partition), so the constraint
+state and adds up to 4.15 ns to it (``residence[16]`` of client 1: 8.564
+ns from the pin, 4.417 ns on release 1.0's partition), so the constraint
 grew by 2.60 ns. In functional mode, with ``test_mode`` at 0, that path
 does not exist: ``make flat-timing-eco``, on both netlists and every SPEF,
 passes with setup +0.143 ns. The miss is in the partition's views, which
-are what the top's integrator times against, so it is listed as a miss in
-the README and the views are not to be integrated.
+are what the top's integrator times against.
 
 The record check fails on the setup figure and on power: each partition
 counts with 28.136 mW, 1.056 mW more than release 1.1's, which had lost the
@@ -146,14 +146,15 @@ Own checks
      - PASS in func and shift at slow and fast
    * - ``antenna-strict-eco``
      - ``ANTENNA STRICT PASS client_pair: 0 marks, worst ratio none (limit
-       220)``; the top's deck was running when the session's work was
-       landed, and its result is not recorded
+       220)`` (571 s); ``ANTENNA STRICT PASS galium_gmp: 16 marks, worst
+       ratio 201.40 (limit 220)`` (2,678 s)
    * - ``frozen-top-eco``
-     - not reached (it runs after the strict deck)
+     - ``FROZEN TOP PASS: build/eco1/galium_gmp/6_final.odb is
+       build/galium_gmp/6_final.odb byte for byte``
 
-``make handoff THREADS=4`` was started beside the checks and had read back
-the partition's two SDCs and the top's func SDC (``PASS hand-off SDC``)
-when the session's work was landed.
+Every target of ``make checks-eco`` printed its pass line and the last
+one ran. The make's exit status was not kept: the wrapper that was to
+write it was stopped together with the script that had started it.
 
 ``doc/hold_buffers.rst`` and ``doc/clock_schedule.rst`` were written by
 the run from these 1.1 databases and name commit ``249f41b``; they are
@@ -164,3 +165,38 @@ that a view written with several corners loaded would carry: their
 clock-to-output figures differ by corner (the first register output arc
 starts at 0.584 ns fast, 0.848 ns typical and 1.323 ns slow), as each is
 written in a session of its own.
+
+Functional views (commit ``7e74c95``)
+-------------------------------------
+
+``flow/views.tcl`` now sets ``test_mode`` to ``VIEWS_TEST_MODE`` when that
+is given, and make writes the ECO partition's Liberty views with it at 0
+(the specification's Release 1.1 section gives the reason and what it
+leaves to the partition's own shift-mode sign-off). A scratch model with
+that setting on the same database gave ``core_rst_n`` the constraints
+0.191 ns against ``core_clk`` and -0.042 ns against ``tx_clk`` (3.059 and
+7.489 ns before). In the same build folder, with the checkout moved to
+``7e74c95``, ``make views-eco THREADS=8`` wrote the ECO partition's views
+again, then release 1.0's partition views, byte for byte as before
+(``md5sum``), then the top's 1.1 views; no top stage ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``galium_gmp-eco1``
+     - ``SIGNOFF FAIL galium_gmp-eco1 (not signed off): 29 passed; failed:
+       record; open: frozen, goals; not applicable: rebuilt, faults``
+     - ``slack 39 of 39 items passed``: setup +0.143 ns, hold +0.027 ns;
+       the record check fails on power alone (``184.04, recorded as
+       179.82``)
+   * - ``galium_gmp-eco1`` (``--release``)
+     - ``SIGNOFF FAIL galium_gmp-eco1 (not signed off): 29 passed; failed:
+       frozen, goals, record; not applicable: rebuilt, faults``
+     - as above
+
+``make handoff THREADS=4`` then ran again with the new views (exit status
+0): each level's GDS, LEF, Liberty at three corners, netlist and SPEF, and
+``PASS hand-off SDC`` on both modes of both levels.
