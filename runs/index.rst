@@ -425,8 +425,8 @@ clocks. A dash means the stage was not reached.
        ``249f41b``: the top to GDS and assembled with the patched
        partition; the partition's release run passes; the top's sign-off
        fails setup on ``core_rst_n`` through the partition's views, and
-       with the functional views of ``7e74c95`` passes all but the tool rows
-       and the record of power
+       with the functional views of ``7e74c95`` is SIGNOFF OPEN on the tool
+       rows alone once the record is renewed
      - +0.143 (sign-off, functional views); -0.472 (views of ``249f41b``)
      - 0 (functional views)
      - +0.027

@@ -197,6 +197,11 @@ again, then release 1.0's partition views, byte for byte as before
        frozen, goals, record; not applicable: rebuilt, faults``
      - as above
 
+A third top run with ``--record`` (12 cores) wrote the figures into
+``runs/signoff.csv`` in place of release 1.1's, power 184.039 mW for
+179.816, and gave ``SIGNOFF OPEN galium_gmp-eco1 (not signed off): 29
+passed; open: frozen, goals; not applicable: rebuilt, faults, record``.
+
 ``make handoff THREADS=4`` then ran again with the new views (exit status
 0): each level's GDS, LEF, Liberty at three corners, netlist and SPEF, and
 ``PASS hand-off SDC`` on both modes of both levels.

@@ -54,7 +54,7 @@ galium_gmp-eco1,exceptions,18
 galium_gmp-eco1,hold_slack_ns,0.026502
 galium_gmp-eco1,max_delays_ns,84.691
 galium_gmp-eco1,period_ns,8.695
-galium_gmp-eco1,power_mw,179.816
+galium_gmp-eco1,power_mw,184.039
 galium_gmp-eco1,setup_slack_ns,0.142915
 galium_gmp-eco1,synth_cells,46442
 galium_gmp-eco1,timed_endpoints,44514
