@@ -38,6 +38,12 @@ saved.
 
 The run was taken up again in the session of run r21 with the same
 command, at the lowest scheduling priority beside run r21. Its top ECO
-stage took 8,058 s and its last sizing stage 6,533 s, and its
-``6_4_eco.odb`` and ``6_4_eco_timing.odb`` are byte for byte run r21's. It
-was in the top's antenna rounds when that session's work was landed.
+stage took 8,058 s, last sizing 6,533 s, clock slew 111 s, antenna rounds
+5,630 s (the fifth with one diode, as in run r21), room 1,098 s and final
+157 s, and every top stage database from ``6_3_route.odb`` to
+``6_final.odb``, with the final netlist and DEF, is byte for byte run r21's
+(``md5sum``). It then built both levels' 1.1 views and was in the
+partition's sign-off run, which its ``signoff`` target starts, when that
+session's work was landed. Its sources write the partition's views as
+release 1.0 does, so its top sign-off would read the views that failed
+setup in run r21.

@@ -34,8 +34,10 @@ What it built
 
 The partition's ECO database and final netlist are byte for byte run
 r19's, and the top's ``6_3_route.odb``, ``6_4_eco.odb`` and
-``6_4_eco_timing.odb`` are byte for byte those of run r20, the clean run of
-``57ed17a`` that went on beside this one (``md5sum``). The top's later
+``6_4_eco_timing.odb`` and every later top stage database to
+``6_final.odb``, with the final netlist and DEF, are byte for byte those of
+run r20, the clean run of ``57ed17a`` that went on beside this one
+(``md5sum``). The top's later
 stages gave run r17's figures: 114 diodes in five rounds, the same one gate
 for the room stage, setup +0.143 ns and hold +0.027 ns.
 
