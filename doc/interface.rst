@@ -196,7 +196,8 @@ stops elaboration. The Reset column is read as at the top.
      - in
      - 64
      - ignored
-     - frequency word per client, taken in the cycle of its ``freq_load``
+     - frequency word per client, taken in the cycle of its ``freq_load``.
+       PTP corrections are exact for words of at least 0.8 x 2^32
    * - ``freq_load``
      - in
      - 2
@@ -294,7 +295,7 @@ A beat is 16 bytes of one OPU0 row of tributary ``odu_trib``, presented with
 signal and takes a beat in any cycle. ``odu_sor`` and ``odu_sof`` are ignored
 while ``odu_valid`` is low. Byte positions restart at each ``odu_sof`` beat, and
 a row with the wrong number of beats misplaces that tributary's bytes until
-the next one.
+that tributary's next ``odu_sof`` beat.
 
 Lanes 0 and 1 of an overhead beat carry OPU0 columns 15 and 16. Lanes 2 to 15
 are ignored.
@@ -392,7 +393,8 @@ from a register. It is low in the setup phase and rises in the access phase,
 for one cycle, at the earliest in the cycle after the setup phase.
 ``apb_prdata`` and ``apb_pslverr`` are valid only in that cycle. ID, and any
 access while ``core_clk`` is seen in reset, complete without wait states. An
-access to any other register crosses to ``core_clk`` and back. At the nominal
+access to any other address, an unmapped one included, crosses to
+``core_clk`` and back. At the nominal
 clocks it has 8 or 9 wait states in RTL simulation, and a synchronizer that
 resolves late can add one on each way, so the number of wait states is not
 fixed.
@@ -495,10 +497,13 @@ The loop filter computes a client's frequency word once per frame as
    floor(B x LF_SCALE / N) + LF_GAIN x (fill - 15), saturated to 0 and 2^32 - 1,
 
 where B = 8 x Cm + CnD - CnD of the client's previous computation (0 for the
-first), taken as 0 if it is negative, N is the number of ``core_clk`` cycles
-between the client's last two ``odu_sof`` beats and *fill* is the client's
+first), taken as 0 if it is negative, N is the difference of the cycle
+numbers of the client's last two ``odu_sof`` beats and *fill* is the client's
 ``fill_level`` at its pair's port one ``core_clk`` cycle before the engine
 loads the client's values, because the top registers it once on the way.
+B is computed at the client's ``odu_sof`` beat, and Cm and CnD are those
+decoded from the JC bytes of the frame that ends at that beat, which are in
+use from it.
 LF_GAIN is
 unsigned and the fill error is signed. The reset value of LF_SCALE is
 round(2^32 x (64 / 1,200) x f_core / f_tx) for ``core_clk`` at 115 MHz and
@@ -547,7 +552,8 @@ its own reset and the other side's have both ended.
    * - ``tx_rst_n``
      - ``client_valid`` is low. Each client's write side ignores its words
        without counting them and holds, its slots are empty, its
-       ``fill_level`` is 0 within four ``core_clk`` cycles and its STATUS bit
+       ``fill_level`` is 0 within four ``core_clk`` cycles and can show any
+       value from 0 to 31 before that, and its STATUS bit
        is 0. PTP_RD and RD_ERR keep their last values. The top keeps
        running, its counters keep counting and its APB accesses are not
        affected.

@@ -304,7 +304,8 @@ payload bits earlier.
 Delineation runs per client. In HUNT each byte position is tested for a PLI
 of 71 with a correct cHEC. In PRESYNC the next header, 75 bytes on, must also
 be correct. If it is not, the client goes back to HUNT and resumes the search
-one byte after the position that failed. In SYNC one incorrect header sends it
+with the next input word, one to four bytes after the start of the header
+that failed. In SYNC one incorrect header sends it
 to HUNT and counts a delineation loss. The buffer takes only frames found in
 SYNC, and the first superblock stored is the one carried by the frame whose
 header made the state SYNC. A superblock whose CRC-16 fails is still written
