@@ -2,6 +2,7 @@
   "top": "client_pair",
   "files": [
     "rtl/common/clock_gate.v",
+    "rtl/common/foreign_reset_sync.v",
     "rtl/common/held_xfer.v",
     "rtl/common/reset_sync.v",
     "rtl/common/sram_2p_512x32.v",

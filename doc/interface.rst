@@ -629,9 +629,12 @@ Requests that meet
        slot is retired at a later /S/.
    * - Head slot that the read side has passed
      - At each /S/ the read side retires every head slot whose frame it has
-       passed (see the specification's Slots section) and counts each in
-       RD_ERR[15:0], until it finds the frame's own slot, a later one or
-       none.
+       passed and counts each in RD_ERR[15:0], until it finds the frame's
+       own slot, a later one or none. Between frames it retires and counts
+       a head slot once the buffer's read count is two to 31 superblocks
+       past the slot's, so a slot left behind is retired within two
+       superblocks, idle or not (the specification's Slots section gives
+       the rule).
    * - Port A write and tagger read-back in one cycle
      - The write goes first and the read-back waits for a cycle without one.
        They never address the same word, because the tagger reads a finished

@@ -294,7 +294,10 @@ one superblock each.
    * - 73-74
      - superblock CRC-16 over bytes 8-72
 
-All CRC-16s here use x^16 + x^12 + x^5 + 1, initial value 0, MSB first. The
+The cHEC and tHEC use x^16 + x^12 + x^5 + 1. The superblock CRC-16 is
+GFP-T's (ITU-T G.7041, clause 8.1.2.1), x^16 + x^15 + x^12 + x^10 + x^4 +
+x^3 + x^2 + x + 1. Every CRC-16 here starts at 0 and takes each byte MSB
+first, so a superblock of 0x80 and 64 zero bytes has the CRC 0x9AA2. The
 four core-header bytes are XORed with B6 AB 31 E0 on the line. Bytes 4 to 74
 are scrambled with the self-synchronous x^43 + 1 scrambler, MSB of each byte
 first, whose state runs on across frames and holds during core headers. The
@@ -634,9 +637,16 @@ one bit when it wraps, and elaboration fails on any other value. When the
 slots are full the message is not tagged and passes unchanged.
 
 At each frame's /S/, ``ptp_update`` looks at the head slot. A head slot that
-the read side has passed is retired and counted, and the next one is checked.
-A slot is passed when the frame's superblock count minus the slot's, modulo
-64, is 1 to 31. Two /S/ never share a superblock, because the shortest frame
+the frame has passed is retired and counted, and the next one is checked. A
+slot is passed when the frame's superblock count minus the slot's, modulo
+64, is 1 to 31, or 0 with the slot's character before the frame's. In every
+other ``tx_clk`` cycle, while no slot is being looked up, the head slot is
+also retired and counted when the buffer's read count minus the slot's
+superblock count, modulo 64, is 2 to 31. The read count leads the frames in
+``ptp_update`` by at most one superblock, so a slot left behind, for example
+by a message read before the superblock with its PTP byte 0 was published,
+never falls more than two superblocks behind, and the comparison modulo 64
+can't wrap however long the link stays idle. Two /S/ never share a superblock, because the shortest frame
 with its preamble and gap is longer than 64 characters. A slot whose address
 equals the frame's is popped with that frame and its write time is used. An
 event message with no matching slot passes completely unchanged, UDP checksum

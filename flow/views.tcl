@@ -25,9 +25,9 @@ read_constraints
 # test_mode free, the reset pins reach every register of their domain
 # through the synchronizers' scan bypass, which the flow bounds by the 40 ns
 # shift period, and the model would give those paths to the level above as
-# function constraints. VIEWS_TEST_MODE=0 writes the functional views that
-# release 1.1 hands off (see the specification's Release 1.1 section);
-# release 1.0's views are written without it.
+# function constraints. make writes the partition's views with
+# VIEWS_TEST_MODE=0, the functional views that the top is timed with (the
+# specification's Test section says what shift mode leaves to the partition).
 if {[info exists ::env(VIEWS_TEST_MODE)]} {
     set_case_analysis $::env(VIEWS_TEST_MODE) [get_ports test_mode]
 }

@@ -33,26 +33,36 @@ def crc5_cnd(cnd):
     return crc_msb_first(bits, 0x15, 5)
 
 
-def _crc16_table():
+def _crc16_table(poly):
     table = []
     for value in range(256):
         register = value << 8
         for _ in range(8):
-            register = ((register << 1) ^ 0x1021) if register & 0x8000 else (register << 1)
+            register = ((register << 1) ^ poly) if register & 0x8000 else (register << 1)
             register &= 0xFFFF
         table.append(register)
     return table
 
 
-CRC16_TABLE = _crc16_table()
+CRC16_TABLE = _crc16_table(0x1021)
+SUPERBLOCK_CRC16_TABLE = _crc16_table(0x941F)
 
 
-# x^16 + x^12 + x^5 + 1, init 0, MSB first (cHEC, tHEC, superblock CRC)
-def crc16(data):
+def _crc16_with(table, data):
     register = 0
     for byte in data:
-        register = ((register << 8) & 0xFFFF) ^ CRC16_TABLE[(register >> 8) ^ byte]
+        register = ((register << 8) & 0xFFFF) ^ table[(register >> 8) ^ byte]
     return register
+
+
+# x^16 + x^12 + x^5 + 1, init 0, MSB first (cHEC, tHEC)
+def crc16(data):
+    return _crc16_with(CRC16_TABLE, data)
+
+
+# G.7041 superblock CRC: x^16 + x^15 + x^12 + x^10 + x^4 + x^3 + x^2 + x + 1, init 0, MSB first
+def superblock_crc16(data):
+    return _crc16_with(SUPERBLOCK_CRC16_TABLE, data)
 
 
 # Ethernet CRC-32 as an integer; the FCS goes on the line least significant byte first

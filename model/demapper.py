@@ -28,6 +28,11 @@ def mean_write_lag(core_period=8.695, tx_period=16.0, stages=2, gray_delay=0):
 
 WRITE_LAG = round(mean_write_lag())
 
+# The residence counts the lag to the nearest half count and gives back what
+# the whole-count WRITE_LAG adds beyond that
+LAG_HALF_COUNTS = round(2 * mean_write_lag())
+LAG_TRIM = 2 * WRITE_LAG - LAG_HALF_COUNTS
+
 
 def write_time(synchronized_count, lag=WRITE_LAG):
     # The synchronized count is old, so the lag is added
@@ -42,7 +47,7 @@ def residence(read_time, write_time, start_place=63):
     characters, or half counts, before it.
     """
     counts = (read_time - write_time + EGRESS_COUNTS) & COUNT_MASK
-    return (2 * counts + 63 - start_place) & HALF_COUNT_MASK
+    return (2 * counts + 63 - start_place + LAG_TRIM) & HALF_COUNT_MASK
 
 
 def correction_increment(residence_half_counts):

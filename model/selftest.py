@@ -5,7 +5,7 @@ import sys
 import traceback
 
 from . import demapper, ethernet, gmp, pcs, transcode, vectors
-from .crc import bits_of, crc16, crc32, crc32_bitwise, crc5_cnd, crc8_jc, crc_msb_first
+from .crc import bits_of, crc16, crc32, crc32_bitwise, crc5_cnd, crc8_jc, crc_msb_first, superblock_crc16
 
 TESTS = []
 
@@ -21,6 +21,9 @@ def crc_check_values():
     assert crc32_bitwise(b"123456789") == 0xCBF43926
     assert crc16(b"123456789") == 0x31C3
     assert crc_msb_first(bits_of(b"123456789"), 0x1021, 16) == 0x31C3
+    # G.7041 Appendix III.2: octet 80h, then 64 zero octets
+    assert superblock_crc16(b"\x80" + bytes(64)) == 0x9AA2
+    assert crc_msb_first(bits_of(b"\x80" + bytes(64)), 0x941F, 16) == 0x9AA2
     generator = random.Random(3)
     data = bytes(generator.randrange(256) for _ in range(300))
     assert crc32(data) == crc32_bitwise(data)
@@ -306,10 +309,11 @@ def correction_with_full_carry():
     assert demapper.add_to_correction(bytes(8), 1) == bytes([0, 0, 0, 0, 0, 0x08, 0, 0])
     assert demapper.add_to_correction(b"\xff" * 8, 1) == bytes([0, 0, 0, 0, 0, 0x07, 0xFF, 0xFF])
     half_ns_early = (-0x8000 & 0xFFFFFFFFFFFFFFFF).to_bytes(8, "big")
-    later = demapper.add_to_correction(half_ns_early, 1003)
-    assert later == bytes.fromhex("000000001F578000")
-    assert demapper.residence(0x0005, 0xFFFE) == 2 * (7 + demapper.EGRESS_COUNTS)
-    assert demapper.residence(4661, 4189, start_place=20) == 1003
+    later = demapper.add_to_correction(half_ns_early, 1004)
+    assert later == bytes.fromhex("000000001F5F8000")
+    assert demapper.LAG_HALF_COUNTS == 3 and demapper.LAG_TRIM == 1
+    assert demapper.residence(0x0005, 0xFFFE) == 2 * (7 + demapper.EGRESS_COUNTS) + 1
+    assert demapper.residence(4661, 4189, start_place=20) == 1004
     assert demapper.write_time(0xFFFF, 2) == 1
 
 

@@ -2,7 +2,7 @@
 
 from collections import namedtuple
 
-from .crc import crc16
+from .crc import crc16, superblock_crc16
 from .pcs import K, K23_7, K27_7, K29_7, K30_7, ERROR, is_special
 
 BLOCKS = 8
@@ -60,7 +60,7 @@ def superblock(chars):
         flags |= flag << (7 - block)
         data += octets
     data.append(flags)
-    crc = crc16(data)
+    crc = superblock_crc16(data)
     return bytes(data) + bytes([crc >> 8, crc & 0xFF])
 
 
@@ -171,7 +171,7 @@ class Deframer:
                 continue
             self.state = self.SYNC
             body = payload[4:]
-            crc_ok = crc16(body[:65]) == ((body[65] << 8) | body[66])
+            crc_ok = superblock_crc16(body[:65]) == ((body[65] << 8) | body[66])
             self.crc_errors += not crc_ok
             self.superblocks.append(Superblock(body[:64], body[64], crc_ok))
 

@@ -50,14 +50,8 @@ step prove_exceptions_pair env LEVEL=client_pair BUILD=build DATABASE=5_1_global
     openroad -no_init -no_splash -exit -threads "$THREADS" scripts/prove_exceptions.tcl
 step four_state scripts/four_state.sh
 step egress_latency scripts/egress_latency.sh
-
-# Release 1.1: design and bench checks of the patched copy, and its RTL
-# simulations
-step eco_source make eco-source
-step signoff_pair_eco1_function signoff run signoff/client_pair-eco1.toml --only lock,design,bench --out build/signoff/ci_pair_eco1_function -j 4
-step signoff_top_eco1_function signoff run signoff/galium_gmp-eco1.toml --only lock,design,bench --out build/signoff/ci_top_eco1_function -j 4
-step four_state_eco make four-state-eco
-step egress_latency_eco make egress-latency-eco
+step cases make cases
+step reset_paths make reset-paths
 
 status=0
 wait "$top_function" || status=$?

@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 build=${BUILD:-build}/egress_latency
 limit=${EGRESS_LIMIT:-12}
-seconds=100
+# 256 event messages take some 42,000 tx_clk cycles, about a minute in Icarus
+seconds=300
 mkdir -p "$build"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

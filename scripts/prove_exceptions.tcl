@@ -344,13 +344,15 @@ foreach call $::recorded::calls {
 
 # Reset domains
 # A reset port that an exception takes as asynchronous may reach a register
-# in two ways only: at a stage of a reset_sync (first stage tied high, second
-# stage fed by the first), or past that synchronizer's test_mode bypass, where
-# every register reached must run on the synchronizer's clock. A reset can
-# thus enter another domain only through a synchronizer of that domain. At the
-# top a reset may also go to the partition's pin of the same name, which the
-# partition's own proof covers. The trace runs through combinational cells and
-# stops at every cell with a timing check.
+# in three ways only. In its own domain it reaches both stages of a
+# reset_sync (first stage tied high, second stage fed by the first) and the
+# registers past that synchronizer's test_mode bypass, which must all run on
+# the synchronizer's clock. In another domain it clears only the first stage
+# of a foreign_reset_sync, whose second and third stages follow it on the
+# same clock, so it asserts there on that clock's edges too. At the top a
+# reset may also go to the partition's pin of the same name, which the
+# partition's own proof covers. The trace runs through combinational cells
+# and stops at every cell with a timing check.
 
 # Checked pins and combinational arcs of a cell
 proc cell_arcs {cell} {
@@ -515,13 +517,35 @@ dict for {reset place} $asynchronous_ports {
             }
         }
         lappend stage_pins $pin
+        set last $second
+
+        # Another domain's reset clears the first stage alone. The third stage
+        # takes the name of the net it drives, so it is found as the one
+        # register whose D pin the second stage feeds. A scan chain may add
+        # a scan data load.
         if {$second_clocks eq ""} {
-            fail "$reset reaches $cell_name but not the reset pin of $prefix.stage2_reg"
-        } elseif {[llength $clocks] != 1 || $clocks ne $second_clocks} {
-            fail "$prefix runs its stages on [join [concat $clocks $second_clocks] { and }], not on one clock"
+            set thirds {}
+            dict for {load end} [lindex [fanout [get_pins -of_objects $second -filter "direction == output"]] 1] {
+                if {[file tail $load] eq "D" && [lindex $end 0] eq "data"} {
+                    lappend thirds [lindex $end 2]
+                }
+            }
+            if {[llength $thirds] != 1} {
+                fail "$reset reaches $cell_name but neither the reset pin of $prefix.stage2_reg nor one third stage fed by it"
+                continue
+            }
+            set third [sta::find_instance [lindex $thirds 0]]
+            set second_clocks [lsort -unique [concat [register_clocks $second] [register_clocks $third]]]
+            set last $third
         }
-        set clock [lindex [expr {$second_clocks eq "" ? $clocks : $second_clocks}] 0]
-        set outputs [get_pins -of_objects $second -filter "direction == output"]
+        if {[llength $clocks] != 1 || $clocks ne $second_clocks} {
+            fail "$prefix runs its stages on [join [lsort -unique [concat $clocks $second_clocks]] { and }], not on one clock"
+        }
+        set clock [lindex $second_clocks 0]
+        if {$last eq $second && $clock ne $own_clock} {
+            fail "$reset clears both stages of $prefix on $clock, so it asserts there at any time"
+        }
+        set outputs [get_pins -of_objects $last -filter "direction == output"]
         dict set synchronizers $prefix [list $clock {*}[fanout $outputs]]
     }
 

@@ -57,18 +57,32 @@ reason = "request and acknowledge levels of the held-register crossings"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["enable_q[*]_reg"]
-reason = "client enable, a level that flushes the read side while it is low"
+from = ["client[*].u_lane.u_flush_request_sync.d_reg", "client[*].u_lane.u_flush_ack_sync.d_reg"]
+reason = "disable request and its acknowledge, levels of a four-phase handshake that flushes the read side while the request is up"
 
 [[crossing]]
 scheme = "reset"
 from = ["tx_rst_n"]
-reason = "tx_clk reset, released through its own synchronizer in each domain that flushes on it"
+to = ["client[*].u_lane.u_tx_reset_in_core.stage1_reg"]
+stages = 3
+reason = "tx_clk reset into the write side, which clears only the first stage of a core_clk synchronizer, so the flush asserts and releases on core_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "core_clk reset, released through its own synchronizer in each domain that flushes on it"
+to = ["client[*].u_lane.u_core_reset_in_tx.stage1_reg"]
+stages = 3
+reason = "core_clk reset into the read side, which clears only the first stage of a tx_clk synchronizer, so the flush asserts and releases on tx_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+reason = "tx_clk reset into its own domain, asserted at once and released through the domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_clk reset into its own domain, asserted at once and released through the domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

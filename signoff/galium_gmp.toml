@@ -74,12 +74,26 @@ reason = "raw resets into the partitions, which release them through their own s
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "core_clk reset, released through its own synchronizer in each domain that flushes on it"
+to = ["u_apb_regs.u_core_reset_seen.stage1_reg"]
+stages = 3
+reason = "core_clk reset into the APB side, which clears only the first stage of an apb_clk synchronizer, so the link reset asserts and releases on apb_clk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-reason = "apb_clk reset, released through its own synchronizer in each domain that flushes on it"
+to = ["u_apb_regs.u_apb_reset_seen.stage1_reg"]
+stages = 3
+reason = "apb_clk reset into the core side, which clears only the first stage of a core_clk synchronizer, so the link reset asserts and releases on core_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "core_clk reset into its own domain, asserted at once and released through the domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+reason = "apb_clk reset into its own domain, asserted at once and released through the domain's reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -115,21 +115,23 @@ module galium_gmp_tb;
     // the flag write, 122 ns). The last byte can then wait in the packer residue for the
     // client's next data beat and behind up to three words in its queue, about fifteen more
     // cycles with beats back to back (up to 255 ns in all). The write time is the synchronized
-    // count plus WRITE_LAG, which puts it between 0.09 counts early and 0.91 counts late, so
-    // the offset is D - 1.4 ns to D + 14.6 ns, or 121 to 270 ns, with a mean near 145 ns.
+    // count plus WRITE_LAG, and the residence gives half a count of that back, so the lag
+    // counted is 1.5 counts. The write time is then between 0.59 counts early and 0.41 counts
+    // late, so the offset is D - 9.4 ns to D + 6.6 ns, or 112 to 262 ns, with a mean near
+    // 137 ns.
     //
-    // Every corrected message must fall in [96, 352] ns, where the upper margin is for the
+    // Every corrected message must fall in [88, 344] ns, where the upper margin is for the
     // idle cycles in the model's cases. The spread over a run must stay within 160 ns (the
-    // residue and queue wait plus one count) and the mean within [115, 175] ns. Once a run has
-    // 20 messages its lowest offset sits within a few ns of D - 1.4 ns, so we hold it under
-    // 145 ns, which allows two more pipeline stages but not a write time two counts late. Two
+    // residue and queue wait plus one count) and the mean within [107, 167] ns. Once a run has
+    // 20 messages its lowest offset sits within a few ns of D - 9.4 ns, so we hold it under
+    // 137 ns, which allows two more pipeline stages but not a write time two counts late. Two
     // back-to-back Sync messages are 670 ns apart, so a message paired with another message's
     // slot is caught.
-    localparam real RESIDENCE_ERR_MIN = 96.0;
-    localparam real RESIDENCE_ERR_MAX = 352.0;
-    localparam real RESIDENCE_MEAN_MIN = 115.0;
-    localparam real RESIDENCE_MEAN_MAX = 175.0;
-    localparam real RESIDENCE_LOWEST_MAX = 145.0;
+    localparam real RESIDENCE_ERR_MIN = 88.0;
+    localparam real RESIDENCE_ERR_MAX = 344.0;
+    localparam real RESIDENCE_MEAN_MIN = 107.0;
+    localparam real RESIDENCE_MEAN_MAX = 167.0;
+    localparam real RESIDENCE_LOWEST_MAX = 137.0;
     localparam real RESIDENCE_SPREAD_MAX = 160.0;
     real residence_err_sum = 0.0;
     real residence_err_min = 1.0e9;
@@ -336,7 +338,7 @@ module galium_gmp_tb;
         byte unsigned value;
         crc = 16'h0000;
         for (int i = 8; i <= 72; i++)
-            crc = crc16_byte(crc, cs.gfp_frame[i]);
+            crc = superblock_crc_byte(crc, cs.gfp_frame[i]);
         if (crc != {cs.gfp_frame[73], cs.gfp_frame[74]})
             fail($sformatf("client %0d: bench demapper superblock CRC error", client));
         for (int b = 0; b < 8; b++) begin
@@ -1696,15 +1698,15 @@ module galium_gmp_tb;
 
     // Every client's frequency word against the formula at three fill levels that we know
     // exactly, which between them set and clear each bit of each fill. The GFP headers are
-    // spoiled from the 13th frame on, so the buffers keep the 11 superblocks of frames 1 to 11
-    // and the read sides wait for 15. The streams carry only idles until the headers are
+    // spoiled from the 14th frame on, and the superblock ahead of the first spoiled header is
+    // dropped, so the buffers keep 11 superblocks and the read sides wait for 15. The streams carry only idles until the headers are
     // good again. LF_SCALE at 0 then stops the read sides, so the buffers fill to 30. Last,
     // tx_rst_n holds every fill at 0.
     task automatic test_fill_term();
         set_pattern("eight");
         for (int c = 0; c < 8; c++) begin
             clients[c].event_percent = 0;
-            clients[c].bad_header_from = 12;
+            clients[c].bad_header_from = 13;
             clients[c].bad_header_count = 170;
             clients[c].push_idles(6000);
         end

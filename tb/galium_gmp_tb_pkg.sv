@@ -42,6 +42,17 @@ package galium_gmp_tb_pkg;
         return crc;
     endfunction
 
+    // Superblock CRC-16 of G.7041, x^16 + x^15 + x^12 + x^10 + x^4 + x^3 + x^2 + x + 1
+    function automatic logic [15:0] superblock_crc_byte(logic [15:0] crc, logic [7:0] value);
+        for (int i = 7; i >= 0; i--) begin
+            logic feedback = crc[15] ^ value[i];
+            crc = {crc[14:0], 1'b0};
+            if (feedback)
+                crc ^= 16'h941F;
+        end
+        return crc;
+    endfunction
+
     function automatic logic [31:0] crc32_bytes(const ref byte unsigned data[$], input int count);
         logic [31:0] crc = 32'hFFFF_FFFF;
         for (int n = 0; n < count; n++) begin
@@ -770,7 +781,7 @@ package galium_gmp_tb_pkg;
             end
             crc = 16'h0;
             for (int i = 4; i <= 68; i++)
-                crc = crc16_byte(crc, payload[i]);
+                crc = superblock_crc_byte(crc, payload[i]);
             payload[69] = crc[15:8];
             payload[70] = crc[7:0];
             crc = crc16_byte(crc16_byte(16'h0, 8'h00), 8'd71);

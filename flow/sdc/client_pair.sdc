@@ -56,8 +56,10 @@ foreach {clock chains} {core_clk {0 1} tx_clk {2 3 4}} {
 
 # Resets
 # core_rst_n and tx_rst_n are asynchronous: their release is bounded by one
-# period of their own clock and has no hold check. In shift mode test_mode
-# takes them past the synchronizers to every register of their domain.
+# period of their own clock and has no hold check. Each also clears the first
+# stage of the other domain's synchronizer, which the same bound covers. In
+# shift mode test_mode takes them past the synchronizers to every register of
+# their domain.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $tx_period -ignore_clock_latency -from [get_ports tx_rst_n]

@@ -56,8 +56,10 @@ foreach {clock chains} [list core_clk $core_chains tx_clk $tx_chains apb_clk {29
 
 # Resets
 # The three resets are asynchronous: their release is bounded by one period
-# of their own clock and has no hold check. In shift mode test_mode takes
-# them past the synchronizers to every register of their domain.
+# of their own clock and has no hold check. core_rst_n and apb_rst_n also
+# clear the first stage of the APB link's synchronizer in the other domain,
+# which the same bound covers. In shift mode test_mode takes them past the
+# synchronizers to every register of their domain.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $tx_period -ignore_clock_latency -from [get_ports tx_rst_n]

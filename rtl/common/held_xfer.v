@@ -21,7 +21,19 @@ module held_xfer #(
     reg [1:0]       src_state;
     reg [WIDTH-1:0] held;
     reg             request;
+    reg             src_started;
     wire            ack_seen;
+
+    // The held register must not change while the source is in reset, because a
+    // request that the reset drops can still be caught and the held value taken.
+    always @(posedge src_clk or negedge src_rst_n) begin
+        if (!src_rst_n)
+            src_started <= 1'b0;
+        else
+            src_started <= 1'b1;
+    end
+
+    wire load = src_started && (src_state == IDLE) && src_load && !ack_seen;
 
     // Source side
     always @(posedge src_clk or negedge src_rst_n) begin
@@ -31,7 +43,7 @@ module held_xfer #(
         end else begin
             case (src_state)
                 IDLE: begin
-                    if (src_load && !ack_seen)
+                    if (load)
                         src_state <= LOAD;
                 end
                 LOAD: begin
@@ -54,11 +66,11 @@ module held_xfer #(
 
     // The held register changes only while no request is up
     always @(posedge src_clk) begin
-        if (src_state == IDLE && src_load && !ack_seen)
+        if (load)
             held <= src_data;
     end
 
-    assign src_busy = (src_state != IDLE) || ack_seen;
+    assign src_busy = !src_started || (src_state != IDLE) || ack_seen;
 
     // Destination side
     wire request_seen;

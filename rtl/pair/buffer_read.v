@@ -183,7 +183,9 @@ module buffer_read (
         end
     end
 
-    // Slot record, five cycles ahead of the decoder output
+    // Slot record, five cycles ahead of the decoder output. A pair is not
+    // emitted in a flush cycle, because the flush cancels the second read of
+    // a block that it would start.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_valid <= 1'b0;
@@ -191,7 +193,7 @@ module buffer_read (
             slot_phase <= 16'd0;
         end else begin
             slot_valid <= lead_valid;
-            slot_emit  <= emit;
+            slot_emit  <= emit && !flush;
             slot_phase <= lead_phase;
         end
     end

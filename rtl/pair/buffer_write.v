@@ -1,8 +1,10 @@
 // Port A side of one client's buffer: superblock slots, counts and write time.
 // Data words go straight into the slot as the deframer delivers them and the flag
-// word follows the superblock's last word. A completed superblock is handed to the
+// word is written when the superblock ends. A completed superblock is handed to the
 // event tagger and published (its count advanced and sent across as Gray) only when
-// the tagger has scanned it. The tagger's reads use the cycles that carry no write.
+// the tagger has scanned it. If the core header after it fails before then, we
+// withdraw it and its slot is used again. The tagger's reads use the cycles that
+// carry no write.
 module buffer_write (
     input         clk,
     input         rst_n,
@@ -15,11 +17,13 @@ module buffer_write (
     input  [7:0]  block_flags,
     input         block_crc_error,
     input         locked,
+    input         lost,
 
     output        ready,
     output [7:0]  ready_flags,
     output        ready_break,
     output [15:0] ready_time,
+    output        withdraw,
     input         tagger_full,
     input         publish,
     output [5:0]  scan_count,
@@ -74,6 +78,10 @@ module buffer_write (
     reg        accepting;
     reg        gap;
     reg        drop_pulse;
+    reg        unconfirmed;
+    reg        late_write;
+    reg [8:0]  late_address;
+    reg [31:0] late_word;
 
     // Crossings
     wire [5:0]  read_gray_seen;
@@ -105,7 +113,12 @@ module buffer_write (
     wire flag_write = block_end && accepting;
     wire complete   = flag_write && !tagger_full;
 
+    // A failed core header withdraws the superblock before it, unless published
+    wire lost_behind = lost && unconfirmed;
+    wire take_back   = lost_behind && (publish_count != write_count);
+
     wire [8:0] next_write_base   = (write_base == LAST_BASE) ? 9'd0 : write_base + 9'd17;
+    wire [8:0] last_write_base   = (write_base == 9'd0) ? LAST_BASE : write_base - 9'd17;
     wire [8:0] next_publish_base = (publish_base == LAST_BASE) ? 9'd0 : publish_base + 9'd17;
     wire [5:0] next_publish      = publish_count + 6'd1;
 
@@ -118,6 +131,8 @@ module buffer_write (
             accepting    <= 1'b0;
             gap          <= 1'b1;
             drop_pulse   <= 1'b0;
+            unconfirmed  <= 1'b0;
+            late_write   <= 1'b0;
         end else if (flush) begin
             write_count  <= 6'd0;
             write_base   <= 9'd0;
@@ -126,6 +141,8 @@ module buffer_write (
             accepting    <= 1'b0;
             gap          <= 1'b1;
             drop_pulse   <= 1'b0;
+            unconfirmed  <= 1'b0;
+            late_write   <= 1'b0;
         end else begin
             drop_pulse <= (first_word && full) || (flag_write && tagger_full);
 
@@ -140,10 +157,21 @@ module buffer_write (
             if (!locked || (first_word && full) || (flag_write && tagger_full))
                 gap <= 1'b1;
 
+            // The header after a superblock is checked with the next input word
+            if (flag_write)
+                unconfirmed <= complete;
+            else if (first_word || lost)
+                unconfirmed <= 1'b0;
+
             if (complete) begin
                 write_count <= write_count + 6'd1;
                 write_base  <= next_write_base;
+            end else if (take_back) begin
+                write_count <= write_count - 6'd1;
+                write_base  <= last_write_base;
             end
+
+            late_write <= data_write && flag_write;
 
             if (publish) begin
                 publish_gray <= next_publish ^ {1'b0, next_publish[5:1]};
@@ -155,19 +183,30 @@ module buffer_write (
     // Port A, writes first
     wire [8:0] data_address = write_base + {5'd0, data_index} + 9'd1;
     wire [8:0] read_address = publish_base + {5'd0, scan_word} + 9'd1;
-    wire       writing      = data_write || flag_write;
+    wire       writing      = data_write || flag_write || late_write;
+
+    // Word 15 and the flag byte can arrive in one input word. The flag word is
+    // written first, because its cycle sets the write time, and word 15 takes the
+    // next cycle, which is free because the input word after it is a core header.
+    always @(posedge clk) begin
+        if (data_write && flag_write) begin
+            late_address <= data_address;
+            late_word    <= data_word;
+        end
+    end
 
     assign read_grant = scan_read && !writing;
     assign a_wen      = writing;
     assign a_ren      = read_grant;
     assign a_men      = writing || read_grant;
-    assign a_addr     = flag_write ? write_base : (data_write ? data_address : read_address);
-    assign a_din      = flag_write ? {block_flags, block_crc_error, 23'd0} : data_word;
+    assign a_addr     = flag_write ? write_base : (late_write ? late_address : (data_write ? data_address : read_address));
+    assign a_din      = flag_write ? {block_flags, block_crc_error, 23'd0} : (late_write ? late_word : data_word);
 
     assign ready       = complete;
     assign ready_flags = block_flags;
     assign ready_break = gap;
     assign ready_time  = gray_to_binary16(count_gray_seen) + WRITE_LAG;
+    assign withdraw    = lost_behind;
 
     assign scan_count    = publish_count;
     assign wr_count_gray = publish_gray;

@@ -29,7 +29,6 @@ module client_lane #(
     wire tx_seen_n;
     wire tx_reset_n;
     wire core_seen_n;
-    wire enable_tx;
 
     reset_sync u_core_reset (
         .clk(core_clk),
@@ -38,10 +37,9 @@ module client_lane #(
         .rst_n_out(core_reset_n)
     );
 
-    reset_sync u_tx_reset_in_core (
+    foreign_reset_sync u_tx_reset_in_core (
         .clk(core_clk),
         .rst_n_in(tx_rst_n),
-        .test_mode(test_mode),
         .rst_n_out(tx_seen_n)
     );
 
@@ -52,22 +50,45 @@ module client_lane #(
         .rst_n_out(tx_reset_n)
     );
 
-    reset_sync u_core_reset_in_tx (
+    foreign_reset_sync u_core_reset_in_tx (
         .clk(tx_clk),
         .rst_n_in(core_rst_n),
-        .test_mode(test_mode),
         .rst_n_out(core_seen_n)
     );
 
-    sync_2ff u_enable_sync (
+    // Disable handshake
+    // A disable of any length raises the request, which stays up until the read
+    // side has flushed and the client is enabled again. The write side stays
+    // flushed until the acknowledge has fallen, so both sides restart from zero.
+    reg  flush_request;
+    wire flush_seen;
+    wire flush_done;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n)
+            flush_request <= 1'b0;
+        else if (!enable)
+            flush_request <= 1'b1;
+        else if (flush_done)
+            flush_request <= 1'b0;
+    end
+
+    sync_2ff u_flush_request_sync (
         .clk(tx_clk),
         .rst_n(tx_reset_n),
-        .d(enable),
-        .q(enable_tx)
+        .d(flush_request),
+        .q(flush_seen)
     );
 
-    wire core_flush = !tx_seen_n || !enable;
-    wire tx_flush   = !core_seen_n || !enable_tx;
+    sync_2ff u_flush_ack_sync (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .d(flush_seen),
+        .q(flush_done)
+    );
+
+    wire core_flush = !tx_seen_n || !enable || flush_request || flush_done;
+    wire tx_flush   = !core_seen_n || flush_seen;
 
     // Frequency word, latest value wins while a transfer is in flight
     reg         freq_pending;
@@ -124,6 +145,7 @@ module client_lane #(
     wire [7:0]  ready_flags;
     wire        ready_break;
     wire [15:0] ready_time;
+    wire        withdraw;
     wire        tagger_full;
     wire        publish;
     wire [5:0]  scan_count;
@@ -152,10 +174,12 @@ module client_lane #(
         .block_flags(block_flags),
         .block_crc_error(block_crc_error),
         .locked(locked),
+        .lost(lost),
         .ready(ready),
         .ready_flags(ready_flags),
         .ready_break(ready_break),
         .ready_time(ready_time),
+        .withdraw(withdraw),
         .tagger_full(tagger_full),
         .publish(publish),
         .scan_count(scan_count),
@@ -190,6 +214,7 @@ module client_lane #(
         .ready_flags(ready_flags),
         .ready_break(ready_break),
         .ready_time(ready_time),
+        .withdraw(withdraw),
         .tagger_full(tagger_full),
         .publish(publish),
         .scan_count(scan_count),

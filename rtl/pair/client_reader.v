@@ -134,6 +134,7 @@ module client_reader (
         .in_address(pair_address),
         .in_phase(pair_phase),
         .count(count),
+        .read_superblock(read_block[8:3]),
         .slot_valid(slot_valid),
         .slot_address(slot_address),
         .slot_time(slot_time),

@@ -1,9 +1,11 @@
 // PTP event message finder on the write side of one client.
 // Each completed superblock is read back through port A, one word (half a block)
 // per free cycle, and the characters are parsed from /S/ through the SFD, the MAC
-// header, up to two VLAN tags and IPv4/UDP to the first PTP byte. For an event
-// message we push the /S/ address and its superblock's write time into the slots,
-// then publish the superblock once its last word has been parsed.
+// header, up to two VLAN tags and IPv4/UDP to the first PTP byte. Once PTP byte 19
+// has passed inside the frame, the correction field lies before the FCS and the
+// message is decided. We publish the superblock once its last word has been parsed
+// and push the decisions made in it, each the /S/ address and the write time of
+// the /S/'s superblock, at that publish.
 module event_tagger (
     input         clk,
     input         rst_n,
@@ -13,6 +15,7 @@ module event_tagger (
     input  [7:0]  ready_flags,
     input         ready_break,
     input  [15:0] ready_time,
+    input         withdraw,
     output        tagger_full,
     output        publish,
     input  [5:0]  scan_count,
@@ -58,9 +61,11 @@ module event_tagger (
     reg [31:0] read_data;
     reg [3:0]  parse_word;
 
-    // Control octets of a flagged block, kept for its second word
+    // Decode of a flagged block, kept for its second word
     reg [3:0]  upper_data;
     reg [3:0]  upper_start;
+    reg [3:0]  upper_running;
+    reg        upper_controls;
 
     // Frame parse state
     reg [1:0]  mode;
@@ -75,9 +80,16 @@ module event_tagger (
     reg [15:0] recent;
     reg [15:0] frame_time;
     reg [11:0] frame_address;
+    reg        pending;
+    reg [6:0]  decision_position;
 
     wire last_parse  = returned && (parse_word == 4'd15);
     wire take_ready  = ready && !(current_valid && waiting_valid);
+
+    // A withdrawn superblock is always the newest one we hold. It never arrives
+    // together with a new one, because the header check comes in between.
+    wire drop_current = withdraw && !waiting_valid;
+    wire scan_publish = last_parse && !drop_current;
 
     // Queue of completed superblocks
     always @(posedge clk or negedge rst_n) begin
@@ -88,7 +100,10 @@ module event_tagger (
             current_valid <= 1'b0;
             waiting_valid <= 1'b0;
         end else begin
-            if (last_parse) begin
+            if (withdraw) begin
+                current_valid <= current_valid && waiting_valid && !last_parse;
+                waiting_valid <= 1'b0;
+            end else if (last_parse) begin
                 current_valid <= waiting_valid || take_ready;
                 waiting_valid <= waiting_valid && take_ready;
             end else if (take_ready) begin
@@ -124,7 +139,7 @@ module event_tagger (
             issued     <= 1'b0;
             returned   <= 1'b0;
             parse_word <= 4'd0;
-        end else if (flush) begin
+        end else if (flush || drop_current) begin
             read_word  <= 4'd0;
             reads_done <= 1'b0;
             issued     <= 1'b0;
@@ -162,64 +177,76 @@ module event_tagger (
     wire [7:0] octet_2    = read_data[23:16];
     wire [7:0] octet_3    = read_data[31:24];
 
-    // Leading control octets {more, position, code}. With the shortest inter-frame gap
-    // a block holding /S/ has at most four control characters, so a block with more
-    // is only checked for the end of a frame and never starts one.
-    wire [3:0] control;
+    // Control octets {more, position, code} run from octet 0 in ascending place
+    // order, so a block with more than four of them goes on in its second word,
+    // which we then decode the same way. /S/ starts a frame only as the last
+    // control octet, and the data after the last one sit at their own places.
+    wire controls_on = octet_0[7] && octet_1[7] && octet_2[7] && octet_3[7];
 
-    assign control[0] = 1'b1;
-    assign control[1] = octet_0[7];
-    assign control[2] = octet_0[7] && octet_1[7];
-    assign control[3] = octet_0[7] && octet_1[7] && octet_2[7];
+    reg [2:0] last_place;
+    reg [3:0] last_code;
 
-    wire too_many = octet_0[7] && octet_1[7] && octet_2[7] && octet_3[7];
+    always @(*) begin
+        if (!octet_0[7]) begin
+            last_place = octet_0[6:4];
+            last_code  = octet_0[3:0];
+        end else if (!octet_1[7]) begin
+            last_place = octet_1[6:4];
+            last_code  = octet_1[3:0];
+        end else if (!octet_2[7]) begin
+            last_place = octet_2[6:4];
+            last_code  = octet_2[3:0];
+        end else begin
+            last_place = octet_3[6:4];
+            last_code  = octet_3[3:0];
+        end
+    end
 
-    // A lane is data at its own place when every control sits before it
+    // Places after the last control, the /S/ place, and places before the first
+    // control, through which a frame still runs
     reg [7:0] after_controls;
     reg [7:0] start_at;
+    reg [7:0] running;
     integer   lane;
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            after_controls[lane] = !too_many
-                && (!control[0] || octet_0[6:4] < lane[2:0])
-                && (!control[1] || octet_1[6:4] < lane[2:0])
-                && (!control[2] || octet_2[6:4] < lane[2:0])
-                && (!control[3] || octet_3[6:4] < lane[2:0]);
-        end
-    end
-
-    always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            start_at[lane] = ((control[0] && octet_0[6:4] == lane[2:0] && octet_0[3:0] == 4'd9)
-                || (control[1] && octet_1[6:4] == lane[2:0] && octet_1[3:0] == 4'd9)
-                || (control[2] && octet_2[6:4] == lane[2:0] && octet_2[3:0] == 4'd9)
-                || (control[3] && octet_3[6:4] == lane[2:0] && octet_3[3:0] == 4'd9))
-                && !too_many
-                && (lane == 7 || after_controls[(lane + 1) % 8]);
+            after_controls[lane] = !controls_on && (last_place < lane[2:0]);
+            start_at[lane]       = !controls_on && (last_code == 4'd9) && (last_place == lane[2:0]);
+            running[lane]        = (lane[2:0] < octet_0[6:4]);
         end
     end
 
     reg [3:0] lane_data;
     reg [3:0] lane_start;
+    reg [3:0] lane_running;
 
     always @(*) begin
         if (!block_flag) begin
-            lane_data  = 4'b1111;
-            lane_start = 4'b0000;
+            lane_data    = 4'b1111;
+            lane_start   = 4'b0000;
+            lane_running = 4'b1111;
+        end else if (upper_half && upper_controls) begin
+            lane_data    = after_controls[7:4];
+            lane_start   = start_at[7:4];
+            lane_running = upper_running;
         end else if (upper_half) begin
-            lane_data  = upper_data;
-            lane_start = upper_start;
+            lane_data    = upper_data;
+            lane_start   = upper_start;
+            lane_running = upper_running;
         end else begin
-            lane_data  = after_controls[3:0];
-            lane_start = start_at[3:0];
+            lane_data    = after_controls[3:0];
+            lane_start   = start_at[3:0];
+            lane_running = running[3:0];
         end
     end
 
     always @(posedge clk) begin
         if (returned && !upper_half) begin
-            upper_data  <= after_controls[7:4];
-            upper_start <= start_at[7:4];
+            upper_data     <= after_controls[7:4];
+            upper_start    <= start_at[7:4];
+            upper_running  <= running[7:4];
+            upper_controls <= controls_on;
         end
     end
 
@@ -243,6 +270,7 @@ module event_tagger (
     reg [7:0] octet_back;
     reg [7:0] octet_back2;
     reg       payload_start;
+    reg [6:0] found_position;
 
     always @(*) begin
         event_found    = 1'b0;
@@ -258,6 +286,7 @@ module event_tagger (
         octet_back     = 8'd0;
         octet_back2    = 8'd0;
         payload_start  = 1'b0;
+        found_position = 7'd0;
 
         for (lane = 0; lane < 4; lane = lane + 1) begin
             position    = index + {5'd0, lane[1:0]};
@@ -277,8 +306,10 @@ module event_tagger (
                     || (position == 7'd18 && vlan_outer)
                     || (position == 7'd22 && vlan_inner);
 
-                if (payload_start && {octet_back2, octet_back} == 16'h88F7 && octet[3:2] == 2'd0)
-                    event_found = 1'b1;
+                if (payload_start && {octet_back2, octet_back} == 16'h88F7 && octet[3:2] == 2'd0) begin
+                    event_found    = 1'b1;
+                    found_position = position + 7'd19;
+                end
 
                 if (payload_start && {octet_back2, octet_back} == 16'h0800 && octet[7:4] == 4'd4 && octet[3:0] >= 4'd5) begin
                     set_ip         = 1'b1;
@@ -295,8 +326,10 @@ module event_tagger (
                 // UDP destination port 319, then the PTP header
                 if (ip_good && position == udp_offset + 7'd3 && {octet_back, octet} == 16'd319)
                     set_udp = 1'b1;
-                if (udp_good && position == udp_offset + 7'd8 && octet[3:2] == 2'd0)
-                    event_found = 1'b1;
+                if (udp_good && position == udp_offset + 7'd8 && octet[3:2] == 2'd0) begin
+                    event_found    = 1'b1;
+                    found_position = position + 7'd19;
+                end
             end
         end
     end
@@ -372,9 +405,37 @@ module event_tagger (
         end
     end
 
+    // An event message is decided at PTP byte 19. It must still be inside the
+    // frame there, so that the correction field ends before the FCS.
+    reg decided_here;
+
+    always @(*) begin
+        decided_here = 1'b0;
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            if (pending && !fresh && lane_running[lane] && index + {5'd0, lane[1:0]} == decision_position)
+                decided_here = 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pending <= 1'b0;
+        else if (flush || drop_current)
+            pending <= 1'b0;
+        else if (returned) begin
+            if (fresh || decided_here || lane_running != 4'b1111)
+                pending <= 1'b0;
+            else if (event_found)
+                pending <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         if (returned) begin
             recent <= read_data[31:16];
+
+            if (event_found)
+                decision_position <= found_position;
 
             if (set_ip) begin
                 ip_offset  <= new_ip_offset;
@@ -388,17 +449,67 @@ module event_tagger (
         end
     end
 
+    // Decisions wait for the publish of the superblock that made them, because a
+    // withdrawn superblock must push nothing. PTP byte 19 of two frames lies at
+    // least 43 characters apart, so a superblock makes at most two decisions and
+    // the second is pushed in the cycle after the publish.
+    wire        decided     = returned && decided_here && !flush && !drop_current;
+    wire [27:0] found_entry = {frame_address, frame_time};
+
+    reg        hold_first;
+    reg        hold_second;
+    reg        hold_release;
+    reg [27:0] first_entry;
+    reg [27:0] second_entry;
+
+    wire        offer       = !flush && (hold_release || (scan_publish && (hold_first || decided)));
+    wire [27:0] offer_entry = hold_first ? first_entry : found_entry;
+    wire        leftover    = hold_first && (hold_second || decided);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_first   <= 1'b0;
+            hold_second  <= 1'b0;
+            hold_release <= 1'b0;
+        end else if (flush) begin
+            hold_first   <= 1'b0;
+            hold_second  <= 1'b0;
+            hold_release <= 1'b0;
+        end else if (hold_release) begin
+            hold_first   <= 1'b0;
+            hold_release <= 1'b0;
+        end else if (scan_publish) begin
+            hold_first   <= leftover;
+            hold_second  <= 1'b0;
+            hold_release <= leftover;
+        end else if (drop_current) begin
+            hold_first  <= 1'b0;
+            hold_second <= 1'b0;
+        end else if (decided) begin
+            hold_first  <= 1'b1;
+            hold_second <= hold_first;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (scan_publish)
+            first_entry <= hold_second ? second_entry : found_entry;
+        else if (decided && !hold_first)
+            first_entry <= found_entry;
+
+        if (decided)
+            second_entry <= found_entry;
+    end
+
     assign tagger_full = current_valid && waiting_valid;
-    assign publish     = last_parse;
+    assign publish     = scan_publish;
     assign scan_read   = current_valid && !reads_done && !flush;
     assign scan_word   = read_word;
 
-    wire found = returned && event_found && !flush;
-
-    assign push         = found && !slots_full;
-    assign push_address = frame_address;
-    assign push_time    = frame_time;
-    assign message_tagged       = push;
-    assign message_missed     = found && slots_full;
+    assign push           = offer && !slots_full;
+    assign push_address   = offer_entry[27:16];
+    assign push_time      = offer_entry[15:0];
+    assign message_tagged = push;
+    assign message_missed = offer && slots_full;
 
 endmodule

@@ -2,8 +2,9 @@
 // We hunt for the core header on every byte position of the word stream, confirm it
 // one frame later and then follow the 75-byte frames word by word. A 7-byte window
 // of the last input bytes gives the frame-aligned word, which is descrambled and
-// handed on as superblock words 0..15, and the superblock CRC is checked at the
-// frame's last three bytes, where the flag word goes out in the same step.
+// handed on as superblock words 0..15. The frame's last three bytes carry the flag
+// and CRC and end the superblock in the input word that holds byte 74, which with
+// align 0 is the same word as data word 15.
 module gfp_deframer (
     input         clk,
     input         rst_n,
@@ -50,7 +51,6 @@ module gfp_deframer (
 
     // Header checks
     wire       header_here = (aligned == HEADER);
-    wire       header_last = (in_data == HEADER);
     wire [3:0] candidate;
 
     assign candidate[0] = (window[31:0] == HEADER);
@@ -91,16 +91,29 @@ module gfp_deframer (
         end
     end
 
+    // Flag and CRC bytes. With align 0 they follow word 17 in the same input word,
+    // so they are descrambled behind it.
+    wire        tail_early   = (word == 5'd17) && (align == 2'd0);
+    wire [23:0] tail_raw     = tail_early ? in_data[31:8] : aligned[23:0];
+    wire [42:0] tail_history = tail_early ? history_full : history;
+    reg  [23:0] tail;
+
+    always @(*) begin
+        for (m = 0; m < 24; m = m + 1)
+            tail[8 * (m / 8) + 7 - (m % 8)] = tail_raw[8 * (m / 8) + 7 - (m % 8)] ^ tail_history[42 - m];
+    end
+
     always @(*) begin
         for (m = 0; m < 43; m = m + 1) begin
             if (m < 24)
-                history_short[m] = aligned[8 * ((23 - m) / 8) + 7 - ((23 - m) % 8)];
+                history_short[m] = tail_raw[8 * ((23 - m) / 8) + 7 - ((23 - m) % 8)];
             else
-                history_short[m] = history[m - 24];
+                history_short[m] = tail_history[m - 24];
         end
     end
 
-    // Superblock CRC-16, x^16 + x^12 + x^5 + 1, MSB first
+    // Superblock CRC-16 of G.7041, x^16 + x^15 + x^12 + x^10 + x^4 + x^3 + x^2 + x + 1,
+    // MSB first. The core header's cHEC uses another generator.
     function [15:0] crc_byte;
         input [15:0] value;
         input [7:0]  data;
@@ -112,25 +125,54 @@ module gfp_deframer (
                 feedback = crc_byte[15] ^ data[i];
                 crc_byte = {crc_byte[14:0], 1'b0};
                 if (feedback)
-                    crc_byte = crc_byte ^ 16'h1021;
+                    crc_byte = crc_byte ^ 16'h941F;
             end
         end
     endfunction
 
+    // The CRC is linear, so every result bit of a word step is the XOR of a fixed
+    // set of value and data bits. Taken as such sets, the XORs form balanced trees,
+    // where four serial byte steps chain 32 shifts of eight taps each, too long
+    // for one core_clk cycle.
+    function [767:0] word_terms;
+        input integer bytes;
+        integer       column;
+        integer       step;
+        integer       result;
+        reg   [47:0]  unit;
+        reg   [15:0]  value;
+        begin
+            for (column = 0; column < 48; column = column + 1) begin
+                unit  = 48'd1 << column;
+                value = unit[47:32];
+                for (step = 0; step < bytes; step = step + 1)
+                    value = crc_byte(value, unit[8 * step +: 8]);
+                for (result = 0; result < 16; result = result + 1)
+                    word_terms[48 * result + column] = value[result];
+            end
+        end
+    endfunction
+
+    localparam [767:0] WORD_TERMS = word_terms(4);
+
     wire [15:0] crc_start = (word == 5'd2) ? 16'd0 : crc;
-    wire [15:0] crc_0 = crc_byte(crc_start, descrambled[7:0]);
-    wire [15:0] crc_1 = crc_byte(crc_0, descrambled[15:8]);
-    wire [15:0] crc_2 = crc_byte(crc_1, descrambled[23:16]);
-    wire [15:0] crc_3 = crc_byte(crc_2, descrambled[31:24]);
-    wire [15:0] crc_flag = crc_byte(crc, descrambled[7:0]);
-    wire        crc_bad = (crc_flag != {descrambled[15:8], descrambled[23:16]});
+    wire [15:0] crc_3;
+
+    genvar result_bit;
+    generate
+        for (result_bit = 0; result_bit < 16; result_bit = result_bit + 1) begin : crc_bits
+            assign crc_3[result_bit] = ^(WORD_TERMS[48 * result_bit +: 48] & {crc_start, descrambled});
+        end
+    endgenerate
+
+    wire [15:0] crc_flag = crc_byte(tail_early ? crc_3 : crc, tail[7:0]);
+    wire        crc_bad = (crc_flag != {tail[15:8], tail[23:16]});
 
     // Frame position
     wire in_frame   = (state != HUNT);
     wire data_step  = in_valid && in_frame && (word >= 5'd2) && (word <= 5'd17);
-    wire last_step  = in_valid && in_frame && (word == 5'd18);
-    wire check_step = in_valid && in_frame && ((word == 5'd0) || (last_step && align == 2'd0));
-    wire header_ok  = (word == 5'd0) ? header_here : header_last;
+    wire last_step  = in_valid && in_frame && ((word == 5'd18) || tail_early);
+    wire check_step = in_valid && in_frame && (word == 5'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -153,15 +195,13 @@ module gfp_deframer (
                         align <= first_candidate;
                         word  <= 5'd1;
                     end
-                end else if (check_step && !header_ok) begin
+                end else if (check_step && !header_here) begin
                     state      <= HUNT;
                     word       <= 5'd0;
                     lost_pulse <= (state == SYNC);
                 end else if (check_step) begin
                     state <= SYNC;
                     word  <= 5'd1;
-                    if (last_step)
-                        align <= 2'd3;
                 end else if (last_step) begin
                     word  <= 5'd0;
                     align <= align - 2'd1;
@@ -178,7 +218,7 @@ module gfp_deframer (
             previous <= in_data[31:8];
 
         if (in_valid && in_frame && word != 5'd0) begin
-            if (word == 5'd18)
+            if (last_step)
                 history <= history_short;
             else
                 history <= history_full;
@@ -192,7 +232,7 @@ module gfp_deframer (
     assign data_index      = word[3:0] - 4'd2;
     assign data_word       = descrambled;
     assign block_end       = last_step && (state == SYNC);
-    assign block_flags     = descrambled[7:0];
+    assign block_flags     = tail[7:0];
     assign block_crc_error = crc_bad;
     assign locked          = (state == SYNC);
     assign lost            = lost_pulse;

@@ -14,6 +14,7 @@ module ptp_update (
     input      [11:0] in_address,
     input      [15:0] in_phase,
     input      [15:0] count,
+    input      [5:0]  read_superblock,
     input             slot_valid,
     input      [11:0] slot_address,
     input      [15:0] slot_time,
@@ -32,6 +33,11 @@ module ptp_update (
 
     // Cycles from the decoder output register to the client pins
     localparam [15:0] EGRESS_COUNTS = 16'd8;
+
+    // The write time carries WRITE_LAG, which rounds the synchronized count's
+    // mean age of 1.59 counts up to 2. The residence takes half a count back,
+    // so the lag it counts is 1.5, the nearest half count.
+    localparam [0:0] LAG_TRIM_HALF = 1'b1;
 
     localparam [8:0] CHAR_S = 9'h1FB;
     localparam [8:0] CHAR_T = 9'h1FD;
@@ -83,6 +89,7 @@ module ptp_update (
     reg [1:0] frame_end;
     reg       event_found;
     reg       add_due;
+    reg       length_due;
     reg [1:0] in_covered;
     reg [1:0] in_cf;
     reg [5:0] in_cf_index;
@@ -107,6 +114,7 @@ module ptp_update (
         frame_end     = 2'b00;
         event_found   = 1'b0;
         add_due       = 1'b0;
+        length_due    = 1'b0;
         in_covered    = 2'b00;
         in_cf         = 2'b00;
         in_cf_index   = 6'd0;
@@ -208,6 +216,9 @@ module ptp_update (
                         end
                         if (event_next && here == 6'd13)
                             add_due = 1'b1;
+                        // Byte 19 shows room for the FCS after the field
+                        if (event_next && here == 6'd19)
+                            length_due = 1'b1;
                     end
                     default: begin
                     end
@@ -218,6 +229,8 @@ module ptp_update (
         end
     end
 
+    // The parser ignores flush. Characters already in the decoder still reach
+    // the pins after a flush, and a corrected frame among them needs its FCS marked.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage         <= OUTSIDE;
@@ -228,10 +241,6 @@ module ptp_update (
             via_ip        <= 1'b0;
             event_message <= 1'b0;
             previous_byte <= 8'd0;
-        end else if (flush) begin
-            stage         <= OUTSIDE;
-            section       <= SECTION_OTHER;
-            event_message <= 1'b0;
         end else begin
             stage         <= stage_next;
             section       <= section_next;
@@ -245,18 +254,24 @@ module ptp_update (
     end
 
     // Slot search, started by each /S/. A pop takes one cycle to reach the
-    // head, so we compare again only once slot_pop has dropped.
+    // head, so we compare again only once slot_pop has dropped. Between
+    // searches we retire a head slot once the buffer read is two superblocks
+    // past it, so a slot left behind never gets far enough back for the 6-bit
+    // counts to wrap. One superblock of slack covers an /S/ still in the decoder.
     reg        searching;
     reg        has_slot;
     reg [11:0] frame_address;
     reg [15:0] read_time;
     reg [16:0] residence;
 
-    wire [5:0] superblock_distance = slot_address[11:6] - frame_address[11:6];
-    wire       slot_match          = (slot_address == frame_address);
-    wire       slot_passed         = superblock_distance[5] ||
-                                     (superblock_distance == 6'd0 && slot_address[5:0] < frame_address[5:0]);
-    wire       compare             = searching && !slot_pop && !frame_start;
+    wire [5:0] frame_distance = frame_address[11:6] - slot_address[11:6];
+    wire [5:0] read_distance  = read_superblock - slot_address[11:6];
+    wire       slot_match     = (slot_address == frame_address);
+    wire       slot_passed    = (frame_distance != 6'd0 && !frame_distance[5]) ||
+                                (frame_distance == 6'd0 && slot_address[5:0] < frame_address[5:0]);
+    wire       slot_behind    = (read_distance >= 6'd2) && (read_distance < 6'd32);
+    wire       compare        = searching && !slot_pop && !frame_start;
+    wire       sweep          = !searching && !slot_pop && !frame_start && slot_valid && slot_behind;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -267,20 +282,17 @@ module ptp_update (
             residence     <= 17'd0;
             slot_pop      <= 1'b0;
             retired       <= 1'b0;
-        end else if (flush) begin
-            searching <= 1'b0;
-            has_slot  <= 1'b0;
-            slot_pop  <= 1'b0;
-            retired   <= 1'b0;
         end else begin
             slot_pop <= 1'b0;
             retired  <= 1'b0;
             if (frame_start) begin
-                searching     <= 1'b1;
+                searching     <= !flush;
                 has_slot      <= 1'b0;
                 frame_address <= in_address;
                 // The count has moved on by one since the /S/ left the decoder
                 read_time     <= count - 16'd1;
+            end else if (flush) begin
+                searching <= 1'b0;
             end else if (compare) begin
                 if (!slot_valid) begin
                     searching <= 1'b0;
@@ -289,13 +301,16 @@ module ptp_update (
                     has_slot  <= 1'b1;
                     slot_pop  <= 1'b1;
                     // Half counts: the /S/ entered its superblock 63-k characters before the write time
-                    residence <= {read_time - slot_time + EGRESS_COUNTS, 1'b0} + {11'd0, ~frame_address[5:0]};
+                    residence <= {read_time - slot_time + EGRESS_COUNTS, LAG_TRIM_HALF} + {11'd0, ~frame_address[5:0]};
                 end else if (slot_passed) begin
                     slot_pop <= 1'b1;
                     retired  <= 1'b1;
                 end else begin
                     searching <= 1'b0;
                 end
+            end else if (sweep) begin
+                slot_pop <= 1'b1;
+                retired  <= 1'b1;
             end
         end
     end
@@ -428,7 +443,7 @@ module ptp_update (
             uncorrected <= 1'b0;
         end else begin
             corrected   <= add_pending && has_slot;
-            uncorrected <= add_pending && !has_slot;
+            uncorrected <= length_due && !has_slot;
         end
     end
 

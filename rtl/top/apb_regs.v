@@ -1,7 +1,9 @@
 // APB registers: slave, crossings and core-side register file
 // Requests and responses cross in held registers with a four-phase handshake. Both ends of
 // both crossings are held in reset while either domain is, so a request or response never
-// survives a one-sided reset and turns up later as the answer to another access.
+// survives a one-sided reset and turns up later as the answer to another access. Each end
+// sees the other domain's reset through a synchronizer on its own clock, two or three
+// cycles late, so its reset pins never switch at a time that its clock does not set.
 module apb_regs (
     input              apb_clk,
     input              apb_rst_n,
@@ -39,22 +41,21 @@ module apb_regs (
         .rst_n_out(apb_reset_n)
     );
 
-    reset_sync u_core_reset_seen (
+    foreign_reset_sync u_core_reset_seen (
         .clk(apb_clk),
         .rst_n_in(core_rst_n),
-        .test_mode(test_mode),
         .rst_n_out(core_ready)
     );
 
-    reset_sync u_apb_reset_seen (
+    foreign_reset_sync u_apb_reset_seen (
         .clk(core_clk),
         .rst_n_in(apb_rst_n),
-        .test_mode(test_mode),
         .rst_n_out(apb_ready)
     );
 
-    wire apb_link_reset_n  = apb_reset_n & core_ready;
-    wire core_link_reset_n = core_reset_n & apb_ready;
+    // In test the link resets follow the domain's own reset pin alone
+    wire apb_link_reset_n  = apb_reset_n & (core_ready | test_mode);
+    wire core_link_reset_n = core_reset_n & (apb_ready | test_mode);
 
     // Slave
     wire        request_load;
