@@ -10,7 +10,9 @@ uses every layer up to TopMetal2, so nothing of the chip is routed over it.
 These notes go with release 1.0, commit ``c36a735``, whose GDS, views and
 figures come from run r15, and with release 1.1, commit ``6a9d523`` (run
 r17), whose changes are listed at the end of the Hand-off section and under
-Sign-off.
+Sign-off. The current sources change the behaviour at the ports (see
+Changes since release 1.1 at the end). Their layout has not been signed
+off, so every view and figure here is still release 1.0's or 1.1's.
 
 Clocks
 ======
@@ -439,8 +441,39 @@ Known misses
 - The flag word of a superblock is read 14 to 15 cycles before its block 0
   reaches the pins. It holds no characters, and the egress latency is
   counted from the blocks' words.
-- The interface specification lists four places where the RTL's behaviour
-  is narrower than the wording of the specification (slot retirement at a
-  distance of 32 superblocks, a tagged message that can leave uncorrected
-  when the reader is right behind the writer, LF_SCALE read during the
-  multiply, and the fill level for one to eight cycles after a flush).
+- The interface specification lists three places where the RTL's behaviour
+  is narrower than the wording of the specification (a tagged message that
+  can leave uncorrected when the reader is right behind the writer, LF_SCALE
+  read during the multiply, and the fill level for a few cycles after a
+  flush). A head slot is retired at an /S/ when the frame's superblock count
+  is 1 to 31 past the slot's, and between frames when the buffer's read
+  count is 2 to 31 past it, as the specification's Slots section states.
+
+Changes since release 1.1
+=========================
+
+The current sources mend ten faults of the demap path. What a chip sees of
+them at the pins and registers:
+
+- The superblock CRC-16 is GFP-T's generator of ITU-T G.7041 (x^16 + x^15 +
+  x^12 + x^10 + x^4 + x^3 + x^2 + x + 1). Releases 1.0 and 1.1 checked it
+  with the cHEC's generator, so they count every superblock of a standard
+  GFP-T stream as a CRC error in SB[15:0] (the data still passes).
+- A superblock whose last byte ends an input word (one frame in four) has
+  its flag word written without waiting for the next word, so its event
+  messages are corrected within the stated tolerance.
+- Event messages whose /S/ follows four or more control characters in its
+  block are corrected, and frames too short to hold the correction field
+  before their FCS pass unchanged and are not counted as event messages.
+- A slot left behind no longer blocks or corrupts later corrections.
+- A read-side flush no longer sends a corrected message with its received
+  FCS.
+- A ``cfg_enable`` low pulse of any length flushes both sides. The read side
+  now flushes one ``core_clk`` cycle later than before (see the interface
+  specification's Requests that meet).
+- PTP_RD and RD_ERR keep their values while ``tx_rst_n`` is low.
+- After a queue overflow the superblock with the gap is not sent.
+- The APB link resets assert and release on their own clock. The APB side
+  now answers with ``apb_pslverr`` from the fourth ``apb_clk`` edge after
+  ``core_rst_n`` falls, and after release from cycle 4 or 5 (the interface
+  specification's Resets section).

@@ -339,7 +339,10 @@ the top. The words that do not fit are counted in DROP[15:0], and the queue is
 emptied at the same time, which loses eight more words without counting them.
 The client's stream then has a gap, so its delineation fails at the next GFP
 header (counted in SB[31:16] if it was in SYNC), the superblock being written
-is lost and writing restarts as after a flush. Other clients are not affected.
+is lost and writing restarts as after a flush. The lost superblock is the one
+whose frame holds the gap. Its flag word has been written by then, and it is
+withdrawn because the failed header comes before the tagger publishes it
+(the specification's Write side section gives the condition). Other clients are not affected.
 
 Client outputs
 ==============
@@ -373,12 +376,13 @@ corrected message has gained its residence, modulo 2^64, within one count
 ``core_clk`` edge that writes the flag word of the superblock holding the
 frame's /S/, less (63 - k) x 8 ns for an /S/ at character k = 8 x block +
 position of that superblock, to the ``tx_clk`` edge that puts the /S/ symbol on
-``client_data``. On average the correction is 0.09 count (about 1.4 ns)
-long of it in release 1.1, and each correction lies between 0.41 count below
-and 0.59 count above it, plus the rate term of up to 250 ppm. Release 1.0
-counted a lag of two whole counts, so its corrections were on average 0.41
-count (about 6.6 ns) short and lay between 0.91 count below and 0.09 count
-above, plus the same rate term. The UDP checksum of a corrected message over IPv4 is zero, and its FCS
+``client_data``. The flag word is written at the ``core_clk``
+edge that follows the edge at which the partition's input register takes the
+word at ``wr_data`` holding the superblock's last byte (frame byte 74), for
+every alignment of the frame to the words. On average the correction is
+0.09 count (about 1.4 ns) long of the residence, and each correction lies
+between 0.41 count below and 0.59 count above it, plus the rate term of up
+to 250 ppm. The UDP checksum of a corrected message over IPv4 is zero, and its FCS
 is the received FCS with the same error syndrome, so a message with a bad FCS
 is corrected and its FCS stays bad. Every other frame passes unchanged,
 including an event message that found no event slot, whose UDP checksum is
@@ -552,7 +556,7 @@ its own reset and the other side's have both ended.
    * - ``tx_rst_n``
      - ``client_valid`` is low. Each client's write side ignores its words
        without counting them and holds, its slots are empty, its
-       ``fill_level`` is 0 within four ``core_clk`` cycles and can show any
+       ``fill_level`` is 0 within five ``core_clk`` cycles and can show any
        value from 0 to 31 before that, and its STATUS bit
        is 0. PTP_RD and RD_ERR keep their last values. The top keeps
        running, its counters keep counting and its APB accesses are not
@@ -566,6 +570,8 @@ its own reset and the other side's have both ended.
    * - ``apb_rst_n``
      - ``apb_pready`` is low. An access in progress is abandoned, and a write
        that had already reached ``core_clk`` still takes effect. The
+       ``core_clk`` side sees the reset two or three cycles late, so a write
+       whose request is still crossing can take effect or be lost. The
        ``core_clk`` registers keep their values.
      - An access that is waiting when the reset ends, or that starts in the
        first cycle after it, is served once the slave leaves reset, two or
@@ -576,11 +582,15 @@ Here cycle *n* after a release is the cycle that ends at the *n*\ th rising
 edge of the clock after the reset input rises. A beat in cycle 1 or 2 after
 ``core_rst_n`` rises is ignored, one in cycle 3 can be taken or ignored, and
 later beats are taken. The APB side sees ``core_clk``'s reset through its own
-synchronizer. An access whose setup phase is in ``apb_clk`` cycle 1 or 2 after
-``core_rst_n`` rises therefore completes at once with ``apb_pslverr``, one in
-cycle 3 can complete either way, and later accesses are served. From the first
-``apb_clk`` edge after ``core_rst_n`` falls, every access other than ID
+three-stage synchronizer, for assertion and release. An access whose setup
+phase is in ``apb_clk`` cycle 1 to 3 after ``core_rst_n`` rises therefore
+completes at once with ``apb_pslverr``, one in cycle 4 can complete either
+way, and later accesses are served. Counting ``apb_clk`` edges after
+``core_rst_n`` falls in the same way, accesses are still served at edges 1
+and 2, either way at edge 3, and from edge 4 on every access other than ID
 completes with ``apb_pslverr``, including one that waits for its response.
+An access that completes at edges 1 to 3 can carry a response that had
+already left ``core_clk``.
 
 Requests that meet
 ==================
@@ -618,15 +628,15 @@ Requests that meet
        long after a pop. Push and pop act on different entries and both take
        effect.
    * - Event message read soon after it was written
-     - The tagger pushes the slot while it scans the superblock that holds
-       PTP byte 0, before it publishes that superblock. The read side looks
+     - The tagger decides at PTP byte 19 and pushes the slot when it
+       publishes the superblock that holds that byte. The read side looks
        at the head slot once, at least four ``tx_clk`` cycles after it sees
        the /S/'s superblock published, so a slot pushed in the /S/'s own
-       superblock is always found. PTP byte 0 can also lie in one of the
+       superblock is always found. PTP byte 19 can also lie in one of the
        next two superblocks. If that superblock is not yet published when
        the /S/ is read, which happens only with the buffer nearly empty, the
        message passes unchanged and is counted in PTP_RD[31:16], and its
-       slot is retired at a later /S/.
+       slot is retired once the read side has left it behind (next row).
    * - Head slot that the read side has passed
      - At each /S/ the read side retires every head slot whose frame it has
        passed and counts each in RD_ERR[15:0], until it finds the frame's
@@ -659,12 +669,20 @@ Requests that meet
    * - Client disabled in CTRL
      - The client's write side is flushed at once. It ignores the client's
        words without counting them, empties its slots and shows STATUS 0
-       with no delineation loss counted. Two to three ``tx_clk`` cycles
-       later the read side is flushed, so a frame being sent is cut off and
-       idles follow at the rate of the last frequency word. Until the read
-       side's flush is seen back in ``core_clk``, for up to about 120 ns,
-       the client's ``fill_level`` can show a wrong value, and then it reads
-       0. The top goes on
-       with the tributary (CM, JC_ERR, DROP[15:0]), and no frequency word is
-       sent for the client. Enabling it restarts writing at the first
-       complete superblock after delineation, and reading at 15 superblocks.
+       with no delineation loss counted. It raises a disable request at the
+       next ``core_clk`` edge, and the read side is flushed from the second
+       or third ``tx_clk`` edge after that, so a frame being sent is cut off
+       and idles follow at the rate of the last frequency word. Characters
+       already read from the buffer by then still reach the pins whole, with
+       their frame's correction and regenerated FCS. Until the read side's
+       acknowledge is seen back in ``core_clk``, for up to about 130 ns, the
+       client's ``fill_level`` can show a wrong value, and then it reads 0.
+       A disable of any length, one ``core_clk`` cycle included, flushes
+       both sides. The request falls at the first ``core_clk`` edge at which
+       the client is enabled and the acknowledge is back, the read side
+       leaves its flush two or three ``tx_clk`` edges later, and the write
+       side two or three ``core_clk`` edges after that, so both restart
+       from zero. The top goes on with the tributary (CM, JC_ERR,
+       DROP[15:0]), and no frequency word is sent for the client. Enabling
+       it restarts writing at the first complete superblock after
+       delineation, and reading at 15 superblocks.

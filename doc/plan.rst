@@ -490,14 +490,22 @@ The buffer holds 30 superblock slots of 17 words (words 0 to 509, with 510 and
    * - Word
      - Content
    * - 17\ *s*
-     - flag byte in [31:24], CRC error in [23], zero below, written last
+     - flag byte in [31:24], CRC error in [23], zero below, written when the
+       superblock is complete
    * - 17\ *s* + 1 + 2\ *b*
      - bytes 0 to 3 of block *b* as received (byte 0 in [7:0])
    * - 17\ *s* + 2 + 2\ *b*
      - bytes 4 to 7 of block *b*
 
 The flag byte arrives after the data, but the read side needs it before
-block 0, so it is stored in the slot's first word. A slot holds 64 characters,
+block 0, so it is stored in the slot's first word. The flag word is written
+at the ``core_clk`` edge after the cycle in which the partition's input
+register holds the word with byte 74. For one frame in four (align 0) that
+word also holds the last byte of data word 15, and port A takes one write a
+cycle, so the flag word goes first and word 15 follows in the next cycle
+from a holding register. That cycle is always free, because the next input
+word is a core header, and the tagger reads word 15 back at least 16 cycles
+later. A slot holds 64 characters,
 so the buffer holds 30 x 64 = 1,920 characters, which is 1,920 / 125
 Mcharacters/s = 15.36 us of client data. The read side starts at half full (15
 superblocks, 7.68 us), which leaves 7.68 us of margin against both underflow
@@ -519,13 +527,28 @@ the slots and keeps the pointers, and ``event_tagger`` scans each finished
 superblock. Pointers count superblocks modulo 64, and each side also keeps its
 slot index (0 to 29) and base address (stepping by 17, wrapping at 510). A
 superblock is published, which advances the write count, only after the tagger
-has scanned it and pushed its slots. When 30 superblocks are published or
+has scanned it and pushed its slots. It does not wait for more input. If the
+core header that follows it fails its check before then, the superblock is
+withdrawn: it is not published, the next superblock is written into its
+slot, and the slots found in it are not pushed. With the tagger idle, the
+publish comes at least 19 ``core_clk`` cycles after the input word with
+byte 74 (20 when byte 74 is in ``wr_data[31:24]``), so a superblock is
+withdrawn whenever the next input word follows within 17 cycles (18). A
+tributary's words normally arrive a beat or two apart, well within that. If
+the input pauses longer after the superblock's last byte, the superblock is
+published and stays, and only the next one is lost. When 30 superblocks are published or
 pending and not yet read, the next superblock is dropped whole and counted.
 
 The tagger reads the superblock's 16 data words back through port A, decodes
 the blocks and parses frames with the rules in `PTP`_. For each event message
 it pushes a slot holding the /S/ address and the write time of the /S/'s
-superblock. Writes always win port A, and the read-back uses the cycles
+superblock. It decides at PTP byte 19, the fourth byte after the correction
+field, because only there is it known that the field lies before the FCS. A
+decision waits in a register and is pushed when the superblock in which it
+was made is published. Two decisions can fall in one superblock (a short
+UDP message with its field just clear of the FCS, followed by another
+message), so two can wait. The /S/ is found among all the control octets of
+its block, which can run on into the block's second word. Writes always win port A, and the read-back uses the cycles
 without a write. The tagger holds at most two completed superblocks, the one
 it is scanning and one waiting. If a third completes first, it is dropped
 whole and counted with the superblocks dropped for a full buffer. This needs
@@ -672,13 +695,12 @@ residence in half counts, and ``ptp_update`` takes k from the slot address:
 
    correctionField += residence_half x 8 x 2^16 = residence_half << 19.
 
-LAG_TRIM_HALF is 1 in release 1.1 and was 0 in release 1.0, as the end of
-this section derives. For example, take an /S/ at position 4 of block 2
+LAG_TRIM_HALF is 1, as the end of this section derives. For example, take an /S/ at position 4 of block 2
 (k = 20) in a superblock with a write time of 4,189, read at a count of 4,661.
 The residence is 2 x (4,661 - 4,189 + 8) + 43 + 1 = 1,004 half counts, or
 8,032 ns, and 1,004 << 19 = 0x1F60_0000 is added. A correction field of
 -0.5 ns (0xFFFF_FFFF_FFFF_8000) becomes 0x0000_0000_1F5F_8000, with the carry
-running through all eight bytes. Release 1.0 added 1,003 half counts here. The six pair slots hold the whole field even when it
+running through all eight bytes. The six pair slots hold the whole field even when it
 starts in lane 1 and one idle slot falls inside it (1 + 2 + 2 + 2 + 1 bytes
 over five valid slots and one idle).
 
@@ -700,16 +722,9 @@ lies between 0.41 count below and 0.59 count above the time from the
 ``tx_clk`` edge that puts the /S/ symbol on ``client_data``. A count is taken
 as 16 ns while ``tx_clk`` runs 200 to 250 ppm fast, which adds at most 3.9 ns
 for a full buffer. Together these give the tolerance stated for the client
-outputs in the interface specification.
-
-Release 1.0 counted the lag as WRITE_LAG alone, 2 counts, so its mean error
-was -0.41 count (about 6.6 ns short), and each correction lay between 0.91
-count below and 0.09 count above the residence. Run r15's egress bench
-measured -12.41 to +3.16 ns, with a mean of -5.25 ns over 26 messages. A
-transparent clock's constant error is budgeted in nanoseconds across the
-whole system, so release 1.1 centres it with the half-count unit that the
-residence already has. The change is one constant bit of the residence
-adder, which changes only the 17 residence registers of each client.
+outputs in the interface specification. A transparent clock's constant
+error is budgeted in nanoseconds across the whole system, which is why the
+lag is centred to the half count rather than rounded to a whole one.
 
 Crossings
 =========
@@ -736,14 +751,23 @@ Crossings
    * - APB to ``core_clk`` and back
      - held register with four-phase request and acknowledge
      - one destination period
-   * - reset release and flush, each domain
-     - reset synchronizer
+   * - client disable to the read side, and its acknowledge back
+     - four-phase request and acknowledge, two-flop synchronizers
+     - source period
+   * - a domain's own reset
+     - asserted at once, released through the domain's reset synchronizer
+     - \-
+   * - another domain's reset, as a flush or a link reset
+     - three-stage synchronizer whose first stage alone is cleared by the
+       other domain's reset pin
      - \-
 
 The held-register crossing follows the rate matcher of "USB 2.0 Interface IP
 Core Design and Development", section 3.2.5. The held register is loaded one
 source cycle before the request rises, so the data has a full source cycle
-more than the request. All crossings are constrained with
+more than the request. It is never loaded while its source is in reset,
+because a request that the reset drops can still be caught on the far side,
+which then takes the held value. All crossings are constrained with
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``, never with
 a clock group.
 
@@ -751,8 +775,19 @@ Resets
 ======
 
 A domain that must react to another domain's reset receives that reset
-through a synchronizer on its own clock, as a flush. The read side flushes
-while the write side is in reset or its client is disabled. The write side
+through a synchronizer on its own clock, as a flush, for assertion as well as
+release. The other domain's reset pin clears only the synchronizer's first
+stage, so a pulse of any width is caught, and the two stages after it make
+the flush rise and fall on the receiving clock, two or three cycles late.
+Flops that the flush reaches therefore never see it change near their clock
+edge. The APB crossings' link resets are built the same way, and in
+``test_mode`` they follow only their own domain's reset pin, so scan controls
+them. The read side flushes
+while the write side is in reset or while the client's disable request is up.
+A disable of any length raises that request, which the write side holds
+until the read side's acknowledge has come back with the client enabled
+again, and the write side stays flushed until the acknowledge has fallen, so
+both sides restart from zero. The write side
 flushes and holds while the read side is in reset, and both empty the event
 slots. The APB side answers accesses to ``core_clk`` registers with an error
 while ``core_clk`` is in reset. Writing restarts at the next superblock after
@@ -1223,11 +1258,10 @@ reads and never to the script.
        the block's first character at the pins, the same for every block.
        Every corrected event message gains its residence, timed from the flag
        word write at the SRAM A port to the /S/ at the pins, within one count
-       plus 250 ppm. In release 1.0 the mean error is within half a count plus
-       250 ppm of 0.41 count short. In release 1.1 (the patched copy) at least
-       256 messages cover every possible k on both clients, the worst error
-       is at most 12.41 ns, and the mean is within 4 ns of zero and, without
-       the bench's rate term, within 4 ns of 0.09 count long
+       plus 250 ppm. At least 256 messages cover every possible k on both
+       clients, the worst error is at most 12.41 ns, and the mean is within
+       4 ns of zero and, without the bench's rate term, within 4 ns of 0.09
+       count long (the Egress bench section)
      - limit set to 11 (``EGRESS_LIMIT=11``): ``EGRESS LATENCY 12 cycles,
        2434 samples, limit 11, FAIL``. EGRESS_COUNTS set to 7 and to 9 in a
        copy of 1.0's ``ptp_update.v``: ``RESIDENCE ... mean -21.252 ns`` and
@@ -1237,6 +1271,26 @@ reads and never to the script.
        ``RESIDENCE error 3.326 to 19.426 ns ... mean 11.502 ns ... FAIL``.
        Messages spaced 576 characters apart (one k a client) and a run of
        76 messages both failed its coverage checks
+   * - ``cases.sh``
+     - nine directed cases at the partition's and the top's ports: the flag
+       word edge for a superblock ending on a word boundary, /S/ after five
+       or more control characters, frames too short for the correction field
+       before the FCS, a read-side flush during a corrected message, short
+       ``cfg_enable`` pulses, a slot left behind, the G.7041 superblock CRC,
+       PTP_RD and RD_ERR through ``tx_rst_n``, and a queue overflow's gap
+     - every case on the RTL before these rules were met (release 1.1's
+       sources): ``CASE word_boundary FAIL: ... error -358.854 ns``,
+       ``CASE stale_slot FAIL: ... error 43216.650 ns``, ``CASE short_frame
+       FAIL: ... D00 where the stream has Daf``, ``CASE enable_pulse FAIL:
+       client 0: fill_level 31``, and a FAIL for each of the other five
+   * - ``reset_paths.py``
+     - on the flattened RTL of each level, every asynchronous reset's fan-in
+       holds only reset pins and flops of its own clock, and no flop takes
+       another domain's reset but through a synchronizer of its own clock
+     - release 1.1's sources: ``RESET PATHS client_pair FAIL: 343 flops, 8
+       cleared from another domain, 112 violations`` and ``RESET PATHS
+       galium_gmp FAIL: 1936 flops, 54 cleared from another domain, 535
+       violations``
    * - ``scan_shift.sh``
      - each chain traced in the routed database from ``scan_in`` through every
        flop's SCD to ``scan_out``, in the order of ``scan_chains.txt``, with
@@ -1322,153 +1376,31 @@ script cannot list what it covers. The flow's own additions in
 the placed databases the proof passes with 12 exceptions at the partition
 and 14 at the top in each mode, none of them within one clock.
 
-Release 1.1
-===========
+Partition views
+===============
 
-Release 1.1 changes one thing: the residence takes half a count back from
-WRITE_LAG (LAG_TRIM_HALF, see the Residence section), so the mean error of a
-correction moves from 0.41 count short to 0.09 count long. Ports, registers,
-the egress latency and every other behaviour stay as in release 1.0. The
-change is a functional ECO of the hardened partition, so all four copies
-take it, and release 1.0 stays buildable as it was. Its RTL, scripts and
-sign-off configurations are not edited.
+The partition's Liberty views are written for functional mode, with
+``test_mode`` at 0. A timing model keeps each path's delay but drops its
+exception. With ``test_mode`` free, each reset pin reaches every register of
+its domain through the synchronizers' scan bypass, a path that the partition
+bounds by the 40 ns shift period, and the model would turn it into a setup
+constraint of the pin that the top times within one function period. With
+``test_mode`` at 0 the constraint is the synchronizers' own. The top then
+times its shift mode with functional views, so the reset pins' paths into a
+partition's registers that ``test_mode`` opens are not timed end to end at
+the top. The partition's own shift-mode sign-off times them from its pins
+within the 40 ns shift period.
 
-How the ECO is built
---------------------
+Egress bench
+============
 
-The RTL, model and testbench changes are one patch, ``eco/eco1.patch``,
-which make applies to a copy of the sources in ``build/eco1/src``. Release
-1.0's databases are built as before, and the ECO then runs as stages of its
-own on the partition's released routed database
-(``build/client_pair/6_final.odb``).
-
-.. list-table:: ECO stages
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Stage
-     - Work
-   * - ``eco_compare``
-     - both RTL versions elaborated and compared register by register
-       (Yosys ``equiv_simple``). The registers whose next state is not
-       proved equal are the changed ones, 34 here: bits 0 to 16 of
-       ``residence`` in each client's ``ptp_update``.
-   * - ``synth``
-     - the patched RTL synthesized by the release's own script
-   * - ``eco_diff``
-     - the netlist patch ``eco/eco1_residence.v`` put on each client's
-       residence bank: the register's old next state plus one whenever it
-       loads. The old next state is each data pin's net in the routed
-       netlist, and the load term is the first net of the old cones, or its
-       complement, for which the patched next state is proved equal to the
-       new netlist's on all 17 bits (``flow/eco_patch.py``, with z3). The
-       patch maps to 36 cells a client, and no cell of the routed netlist
-       falls dead.
-   * - ``eco_function``
-     - the change list applied to the routed database. A changed net with
-       more than the library's 8 loads gets a buffer for each group of up to
-       8 loads (one net and two buffers here). New cells are placed in free
-       sites with every other cell locked, and only the changed nets
-       routed again, with the nets at the SRAM pins and ports, whose off-grid
-       wires the router can't read back. Antenna repair is repeated on the
-       new wires.
-   * - ``final``
-     - the release's own final stage: fill, extraction, netlist, SPEF
-   * - GDS and views
-     - the partition's GDS, LEF and Liberty at three corners, the Liberty
-       with ``test_mode`` at 0 (below). The top keeps release 1.0's database
-       and parasitics, and its GDS is assembled again with the partition's
-       new one.
-
-We use a patch rather than the new cones because the RTL change sets the
-residence adder's lowest bit, so synthesis builds a new adder whose cones
-share little structure with the routed ones. Copying them down to the first
-signal of the same structure took 164 cells a client and left 115 dead
-(runs r16 and r17, release 1.1's first ECO). The patch keeps every old cell
-and adds an incrementer behind the old next state. It lengthens the
-residence paths by up to 2.8 ns at the slow corner, and the worst of them
-keeps 3.3 ns of setup slack (5.8 ns before). The dead-cell sweep now counts
-only cells that were live before the change, because the first ECO's sweep
-also removed the clock tree's 167 dummy loads, which drive nothing by
-design.
-
-The partition's 1.1 Liberty views are written for functional mode, with
-``test_mode`` at 0, where release 1.0's are written with it free. A timing
-model keeps each path's delay but drops its exception. With ``test_mode``
-free, each reset pin reaches every register of its domain through the
-synchronizers' scan bypass, a path that the partition bounds by the 40 ns
-shift period, and the model turns it into a setup constraint of the pin
-that the top times within one function period. The patch lengthens that
-path to the residence registers by up to 4.15 ns, which took the slow
-view's constraint of ``core_rst_n`` against ``tx_clk`` from 4.887 to 7.489
-ns and the top's sign-off to -0.472 ns on that pin (run r21). With
-``test_mode`` at 0 the constraint is the synchronizers' own, -0.042 ns.
-The top then times its shift mode with functional views: the reset pins'
-paths into a partition's registers that ``test_mode`` opens are not timed
-through the views at the top. The partition's own shift-mode sign-off
-times them from its pins within the 40 ns shift period (8.56 ns the
-longest at the slow corner), and the top adds at most 1.68 ns to the pin.
-
-We compare the registers at the RTL because synthesis maps unchanged logic
-differently from one run to the next. Run on the two synthesized netlists,
-a structural comparison found 1,701 register inputs changed, and random
-simulation found none of the residence bits, whose load enable needs a
-12-bit address match that random patterns almost never give.
-
-Targets
--------
-
-Each level has a sign-off configuration of its own for release 1.1
-(``signoff/client_pair-eco1.toml`` and ``signoff/galium_gmp-eco1.toml``),
-with the same locked limits, the patched RTL as its design and a ``[frozen]``
-table on release 1.0's database. The partition keeps its ports, pins, pin
-order, outline, placement and clock tree. ``flow/eco_frozen.py`` writes
-the table from the change list and would list a removed cell under
-``except``; the patch removes none. The top keeps everything. The ECO's own targets were set from the change list
-before the ECO stage ran:
-
-.. list-table:: ECO targets
-   :header-rows: 1
-   :widths: 30 20 20 30
-
-   * - Figure
-     - Partition
-     - Top
-     - Source
-   * - cells added
-     - at most 74
-     - 0
-     - change list (36 a client) and two fanout buffers
-   * - cells removed
-     - 0
-     - 0
-     - change list
-   * - cells moved
-     - 0
-     - 0
-     - every start cell locked
-   * - cells resized
-     - 0
-     - 0
-     - no repair in the stage
-   * - nets rerouted
-     - at most 1,128
-     - 0
-     - the 110 changed nets and the 1,018 nets at the SRAM pins and ports
-
-The top's database is release 1.0's byte for byte, and sign-off's frozen
-check stops on a final database that equals its start instead of comparing
-it, so the top's frozen check and its four frozen-figure goals stand in
-``signoff/pending`` with a ``tool:`` reason. ``make frozen-top-eco`` compares
-the two databases byte for byte in their place.
-
-The egress bench decides the residence. For release 1.1 it sends event
-messages 578 characters apart (nine superblocks and two characters), so
-that each /S/ lands two places further into its superblock than the one
-before. Client 0's grid starts on an even character and reaches every even
-k, client 1's every odd k, and each client sends at least 128 messages. The
-bench holds every correction within one count plus 250 ppm, the worst error
-within 12.41 ns (release 1.0's in run r15), the mean within 4 ns of zero
-and, once the rate term of its own 250 ppm fast ``tx_clk`` is taken out,
-within 4 ns of +0.09 count, which is midway to a design half a count off
-either way. Every possible k must be seen on both clients.
+The egress bench decides the residence. It sends event messages 578
+characters apart (nine superblocks and two characters), so that each /S/
+lands two places further into its superblock than the one before. Client
+0's grid starts on an even character and reaches every even k, client 1's
+every odd k, and each client sends at least 128 messages. The bench holds
+every correction within one count plus 250 ppm, the worst error within
+12.41 ns, the mean within 4 ns of zero and, once the rate term of its own
+250 ppm fast ``tx_clk`` is taken out, within 4 ns of +0.09 count, which is
+midway to a design half a count off either way. Every possible k must be
+seen on both clients.

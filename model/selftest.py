@@ -243,6 +243,7 @@ def gfp_delineation_round_trip():
     stream = transcode.gfp_frames(chars, transcode.Scrambler(99))
     deframer = transcode.Deframer()
     deframer.feed(stream[40:])
+    deframer.publish()
     assert len(deframer.superblocks) == 20 and deframer.crc_errors == 0
     assert deframer.chars() == chars[128:]
     assert pcs.frames_from_chars(deframer.chars()) == frames
@@ -251,7 +252,27 @@ def gfp_delineation_round_trip():
     broken[75 * 6] ^= 0x10
     deframer = transcode.Deframer()
     deframer.feed(bytes(broken))
-    assert deframer.lost == 1 and len(deframer.superblocks) == 19
+    deframer.publish()
+    assert deframer.lost == 1 and len(deframer.superblocks) == 18
+
+
+@test
+def superblock_waits_for_next_header():
+    generator = random.Random(17)
+    chars = [generator.randrange(256) for _ in range(64 * 8)]
+    stream = bytearray(transcode.gfp_frames(chars, transcode.Scrambler(5)))
+    stream[75 * 5] ^= 0x10
+    deframer = transcode.Deframer()
+    deframer.feed(bytes(stream[:75 * 4]))
+    assert len(deframer.superblocks) == 2
+    deframer.feed(bytes(stream[75 * 4:75 * 4 + 4]))
+    assert len(deframer.superblocks) == 3
+
+    # The header after superblock 4 fails, so superblock 4 is never delivered
+    deframer.feed(bytes(stream[75 * 4 + 4:]))
+    deframer.publish()
+    assert deframer.lost == 1 and deframer.crc_errors == 0
+    assert deframer.chars() == chars[64:256] + chars[448:]
 
 
 @test

@@ -130,6 +130,8 @@ class Deframer:
     """Receiver's delineation, descrambling and superblock check.
 
     Superblocks are kept from the frame whose header moved the state to SYNC.
+    A superblock is delivered once the core header after it passes, and one
+    followed by a failing header is dropped, as the buffer withdraws it.
     """
 
     HUNT, FOUND, PRESYNC, SYNC = range(4)
@@ -139,6 +141,7 @@ class Deframer:
         self.buffer = bytearray()
         self.descrambler = Scrambler()
         self.superblocks = []
+        self.pending = None
         self.lost = 0
         self.crc_errors = 0
 
@@ -154,14 +157,20 @@ class Deframer:
                     del self.buffer[0]
                 continue
 
+            if self.state != self.FOUND:
+                if len(self.buffer) < 4:
+                    return
+                if not header_ok(self.buffer[:4]):
+                    self.lost += self.state == self.SYNC
+                    self.pending = None
+                    self.state = self.HUNT
+                    del self.buffer[0]
+                    continue
+                self.publish()
+
             if len(self.buffer) < FRAME_BYTES:
                 return
             frame = bytes(self.buffer[:FRAME_BYTES])
-            if self.state != self.FOUND and not header_ok(frame[:4]):
-                self.lost += self.state == self.SYNC
-                self.state = self.HUNT
-                del self.buffer[0]
-                continue
 
             # The hunted frame only primes the descrambler
             payload = self.descrambler.descramble(frame[4:])
@@ -173,7 +182,17 @@ class Deframer:
             body = payload[4:]
             crc_ok = superblock_crc16(body[:65]) == ((body[65] << 8) | body[66])
             self.crc_errors += not crc_ok
-            self.superblocks.append(Superblock(body[:64], body[64], crc_ok))
+            self.pending = Superblock(body[:64], body[64], crc_ok)
+
+    def publish(self):
+        """Deliver the held superblock.
+
+        Called at the end of the input too, because the buffer publishes a
+        superblock without its next header when no more words come.
+        """
+        if self.pending is not None:
+            self.superblocks.append(self.pending)
+            self.pending = None
 
     def chars(self):
         chars = []
