@@ -501,3 +501,96 @@ faults below. Each row names the run that decides it.
      - passes in a fresh clone (11 steps, commit ``f45d703``). Mutants caught
        in run r15: 27 of 30 and 18 of 20 in the partition, 28 of 30 and 19
        of 20 at the top
+
+Port cases after release 1.1
+============================
+
+Directed cases at the partition's and the top's ports, run on release
+1.1's sources, found the faults below. The repairs are in commit
+``0406cba``, whose layout is not yet signed off, so the last column gives
+the function checks of that commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 17 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Where it stands
+   * - P1
+     - A superblock whose byte 74 ends an input word (one frame in four) got
+       its flag word only with the next word, so its messages were
+       corrected up to 378 ns short, and a last superblock never left.
+     - serious
+     - The flag and CRC bytes are taken with data word 15, the flag word
+       written first and word 15 a cycle later.
+     - case word_boundary
+     - passes
+   * - P2
+     - An /S/ after four or more control characters in its block was never
+       seen, so its message left uncorrected.
+     - serious
+     - The tagger decodes every control octet, into the block's second word.
+     - case late_start
+     - passes
+   * - P3
+     - A frame too short for the correction field before its FCS was tagged
+       and changed, and its FCS could go out wrong.
+     - serious
+     - The tagger decides at PTP byte 19, and the read side changes only
+       frames with a slot.
+     - case short_frame
+     - passes
+   * - P4
+     - A read-side flush sent a corrected message with its received FCS.
+     - serious
+     - The frame parser follows the characters in flight, and no pair is
+       emitted in a flush cycle.
+     - case flush_fcs
+     - passes
+   * - P5
+     - A ``cfg_enable`` low pulse shorter than a ``tx_clk`` period flushed
+       the write side alone and corrupted the output.
+     - serious
+     - A disable request with acknowledge flushes both sides.
+     - case enable_pulse
+     - passes
+   * - P6
+     - A slot left 33 to 64 superblocks behind blocked or corrupted later
+       corrections, because the 6-bit counts wrapped.
+     - serious
+     - A head slot is retired between frames once the read count is two
+       superblocks past it.
+     - case stale_slot
+     - passes
+   * - P7
+     - A ``tx_rst_n`` could set a PTP_RD or RD_ERR half to 0 while asserted,
+       because the held register loaded in reset.
+     - moderate
+     - The held register does not load while its source is in reset.
+     - case tx_reset_copies
+     - passes
+   * - P8
+     - After a queue overflow the superblock with the gap was sent.
+     - moderate
+     - A superblock whose next header fails before its publish is withdrawn.
+     - case overflow_gap
+     - passes
+   * - P9
+     - The superblock CRC-16 used the cHEC's generator, so every standard
+       superblock counted as a CRC error.
+     - serious
+     - G.7041's generator, with the model, cases and benches.
+     - case superblock_crc, model selftest
+     - passes
+   * - P10
+     - The APB link resets asserted asynchronously into the other domain,
+       so a CTRL write could tear and PREADY rise with stale data.
+     - serious
+     - Another domain's reset reaches a domain through a three-stage
+       synchronizer of its clock, for assertion and release.
+     - ``make reset-paths``, sign-off's crossings check
+     - passes (crossings at layout not yet run)

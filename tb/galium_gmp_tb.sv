@@ -865,6 +865,8 @@ module galium_gmp_tb;
         expected.received = 1'b1;
         cs.frames_good++;
         cs.last_good_time = cs.out_start;
+        if (expected.cut_short)
+            cs.cut_passed++;
         if (!expected.is_event)
             return;
         if (added == 0) begin
@@ -877,6 +879,8 @@ module galium_gmp_tb;
             cs.corrected_after_burst++;
         if (expected.is_udp && expected.short_preamble)
             cs.short_udp_corrected++;
+        if (expected.close_second)
+            cs.close_seconds_corrected++;
 
         // Residence against the time between the ODU beat and the pins
         cs.events_corrected++;
@@ -1468,12 +1472,15 @@ module galium_gmp_tb;
         expect_reg(12'h008, LF_SCALE_RESET, 32'hFFFF_FFFF);
         expect_reg(12'h00C, 32'd32768, 32'hFFFF);
 
-        // Recovery
+        // Recovery. Delineation must start from HUNT after the reset, so no loss is counted.
         wait_ns(120000.0);
         for (int c = 0; c < 4; c++) begin
             require_frames(c, 60);
             if (clients[c].last_good_start() < t_release + 60000.0)
                 fail($sformatf("client %0d: no good frame after the core reset", c));
+            read_client(c, 8'h10, value);
+            if (value != 0)
+                fail($sformatf("client %0d: SB %08h after the core reset, expected 0", c, value));
         end
         check_delivered($realtime - 40000.0);
     endtask
@@ -1880,6 +1887,11 @@ module galium_gmp_tb;
     // Clients 4 to 7 with UDP/IPv4 event messages, most of them behind a short preamble. Such a
     // message has the last byte of its UDP header in lane 0, and ptp_mix gives that case only
     // to clients 0 to 3.
+    //
+    // Messages with IHL 15 and two tags are also cut to 98 to 118 bytes. Those under 110
+    // bytes can't hold the correction field before the FCS, so they must pass unchanged and
+    // take no slot, which the exact counters show. Close pairs put two decisions in one
+    // superblock, and the second message must still be corrected.
     task automatic test_ptp_short();
         set_pattern("upper");
         for (int c = 4; c < 8; c++) begin
@@ -1887,16 +1899,29 @@ module galium_gmp_tb;
             clients[c].udp_only = 1'b1;
             clients[c].short_percent = 75;
             clients[c].bad_fcs_percent = 10;
+            clients[c].cut_percent = 12;
+            clients[c].close_pairs = 2;
         end
-        start_traffic(80000.0);
-        for (int c = 4; c < 8; c++)
+        start_traffic(110000.0);
+        for (int c = 4; c < 8; c++) begin
             clients[c].event_percent = 0;
+            clients[c].cut_percent = 0;
+            clients[c].close_pairs = 0;
+        end
         wait_ns(25000.0);
         for (int c = 4; c < 8; c++) begin
-            $display("client %0d: %0d UDP/IPv4 messages with a short preamble corrected", c, clients[c].short_udp_corrected);
-            if (clients[c].short_udp_corrected < 2)
-                fail($sformatf("client %0d: only %0d UDP/IPv4 messages with a short preamble corrected", c, clients[c].short_udp_corrected));
+            client_state cs = clients[c];
+            $display("client %0d: %0d UDP/IPv4 messages with a short preamble corrected", c, cs.short_udp_corrected);
+            if (cs.short_udp_corrected < 2)
+                fail($sformatf("client %0d: only %0d UDP/IPv4 messages with a short preamble corrected", c, cs.short_udp_corrected));
+            $display("client %0d: %0d cut messages sent, %0d too short passed unchanged; %0d close pairs sent, %0d second messages corrected",
+                     c, cs.cut_sent, cs.cut_passed, cs.close_pairs_sent, cs.close_seconds_corrected);
+            if (cs.cut_passed < 3)
+                fail($sformatf("client %0d: only %0d messages too short for the correction field passed", c, cs.cut_passed));
+            if (cs.close_seconds_corrected < 2)
+                fail($sformatf("client %0d: only %0d second messages of a close pair corrected", c, cs.close_seconds_corrected));
             check_ptp_counters(c, 1'b1);
+            check_counters_exact(c, 0);
             require_frames(c, 20);
         end
         check_delivered($realtime - 40000.0);

@@ -211,6 +211,8 @@ package galium_gmp_tb_pkg;
         bit  after_burst;
         bit  received;
         bit  may_vanish;
+        bit  cut_short;
+        bit  close_second;
         int  correction_offset;
         int  checksum_offset;
         string kind = "";
@@ -314,6 +316,9 @@ package galium_gmp_tb_pkg;
         bit  burst_done = 1'b0;
         int  lookalike_percent = 0;
         bit  short_gap = 1'b0;
+        int  cut_percent = 0;
+        int  close_pairs = 0;
+        bit  close_pair_due = 1'b0;
 
         // Character and stream generation
         bit [8:0]     chars[$];
@@ -325,6 +330,8 @@ package galium_gmp_tb_pkg;
         longint       event_marks[$];
         int           bad_fcs_sent = 0;
         int           fragments_sent = 0;
+        int           cut_sent = 0;
+        int           close_pairs_sent = 0;
         int           gfp_frames = 0;
         int           bad_header_from = -1;
         int           bad_header_count = 0;
@@ -392,6 +399,8 @@ package galium_gmp_tb_pkg;
         int  events_uncorrected = 0;
         int  corrected_after_burst = 0;
         int  short_udp_corrected = 0;
+        int  cut_passed = 0;
+        int  close_seconds_corrected = 0;
         int  idles_checked = 0;
         int  idle_in_field = 0;
         bit [7:0] start_positions = '0;
@@ -557,6 +566,61 @@ package galium_gmp_tb_pkg;
                 record.data.push_back(fcs[8*i +: 8]);
         endfunction
 
+        // UDP/IPv4 message to port 319 with IHL 15 and two tags, so PTP byte 0 is at byte 90
+        // and the correction field at 98 to 105, cut to length bytes with its FCS. Below
+        // 110 bytes the field runs into the FCS, so the frame is no event message.
+        function void push_cut_message(frame_record record, int length);
+            int message_type = pick(4);
+            push_header(record, 1'b0, 2);
+            push_ipv4(record, length - 86, 15, pick(2) ? 16'h4000 : 16'h0000, 17);
+            push_udp(record, 319, length - 94);
+            record.is_event = (length >= 110);
+            record.is_udp = record.is_event;
+            record.cut_short = !record.is_event;
+            push_ptp(record, message_type, record.is_event);
+            while (record.data.size() > length - 4)
+                void'(record.data.pop_back());
+            record.kind = $sformatf("PTP type %0d over UDP, IHL 15, cut to %0d bytes", message_type, length);
+            cut_sent++;
+        endfunction
+
+        // A cut message of 110 bytes, whose PTP byte 19 is its last FCS byte, then two idles
+        // and a Sync over Ethernet. Byte 19 of both lands in one superblock, so the tagger
+        // must hold two decisions for its publish.
+        function void push_close_pair();
+            frame_record first = new;
+            frame_record second = new;
+            int place;
+
+            // Byte 109 of the first frame is 117 characters after its /S/, at an odd place
+            place = 1 + 2 * pick(7);
+            push_idles(5);
+            while ((char_count + 117) % 64 != place)
+                push_idles(1);
+            first.seq = seq;
+            first.after_burst = burst_done;
+            event_marks.push_back(char_count);
+            push_cut_message(first, 110);
+            finish_record(first, pick(100) < bad_fcs_percent);
+            push_frame(first);
+            seq++;
+
+            push_idles(2);
+            second.seq = seq;
+            second.after_burst = burst_done;
+            second.kind = "Sync over Ethernet two idles behind a cut message of 110 bytes";
+            second.is_event = 1'b1;
+            second.close_second = 1'b1;
+            event_marks.push_back(char_count);
+            push_header(second, 1'b1, 0);
+            push16(second, 16'h88F7);
+            push_ptp(second, 0, 1'b1);
+            finish_record(second, 1'b0);
+            push_frame(second);
+            seq++;
+            close_pairs_sent++;
+        endfunction
+
         // Frames that are not event messages, although a TPID or the PTP EtherType
         // shows up in them at a place where only a tag or the EtherType may be in another
         // frame. They must pass unchanged and take no event slot. Half of them lose a
@@ -619,6 +683,17 @@ package galium_gmp_tb_pkg;
                 seq++;
                 return;
             end
+
+            // A close pair waits until both slots are free
+            if (close_pairs > 0 && !in_burst && !close_pair_due && pick(10) == 0)
+                close_pair_due = 1'b1;
+            if (close_pair_due && close_pairs > 0 && event_marks.size() == 0) begin
+                close_pair_due = 1'b0;
+                close_pairs--;
+                push_close_pair();
+                return;
+            end
+
             if (short_gap) begin
                 short_gap = 1'b0;
                 push_idles(2);
@@ -629,7 +704,14 @@ package galium_gmp_tb_pkg;
             record.short_preamble = pick(100) < short_percent;
             record.after_burst = burst_done;
             choice = pick(100);
-            if (in_burst || (choice < event_percent && event_marks.size() < 2)) begin
+            if (cut_percent > 0 && !in_burst && choice < cut_percent) begin
+                int length = 98 + pick(21);
+                if (length >= 110 && (event_marks.size() == 2 || close_pair_due))
+                    length = 98 + pick(12);
+                if (length >= 110)
+                    event_marks.push_back(char_count);
+                push_cut_message(record, length);
+            end else if (in_burst || (choice < event_percent && event_marks.size() < 2 && !close_pair_due)) begin
                 message_type = in_burst ? 0 : pick(4);
                 if (!in_burst && pick(4) == 0)
                     message_type = 8 + pick(6);
