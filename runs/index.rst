@@ -433,3 +433,28 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0
      - 1,043,926 (top cells, without macros)
+   * - r22
+     - 0406cba
+     - client_pair
+     - a clean ``make signoff`` of the ten demap-path repairs: the partition
+       routed to GDS with its views at the wider outline; sign-off on its
+       databases passes everything but the mutants of that commit's bench
+       and the record, with the die-area goal pending
+     - +0.075 (final stage); +0.075 (sign-off)
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 498,374 (cells, without macros)
+   * - r22
+     - 0406cba
+     - galium_gmp
+     - the same run: the top placed on the wider strip; global routing
+       failed with congestion in the middle of the strip, which stopped
+       the run
+     - -
+     - -
+     - -0.291 (tree, before repair)
+     - 142
+     - -
+     - -
