@@ -125,8 +125,14 @@ their slot clocks and the register file's read data. Run r10 met the same
 kind of overflow over the middle of the strip and answered it by keeping
 Metal3 tracks in reserve; with the wider partitions the band is 218 um high
 and the queues of the two middle pairs crowd the channel again. The cause
-has not been read further, and no fix was tried in this session: the next
-run starts from the tree database with the congestion map of this one.
+has not been read further, and no fix was tried in this session. Global
+routing run again by hand on the tree database with ``-allow_congestion``
+gave the same 142 cells of overflow layer by layer, so the failure repeats
+exactly. Its heat map could not be drawn there, since OpenROAD refuses
+``gui::set_display_controls`` outside the GUI (``GUI-0001``), so the flow's
+own congestion picture is also missing whenever it runs in batch. The next
+run starts from the tree database with a congestion map drawn under Xvfb or
+from the report.
 
 What was not run: the top's routing and sign-off, the own checks on the
 layout (scan shift, exception proof on the placed databases, hold table,
