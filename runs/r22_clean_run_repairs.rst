@@ -130,7 +130,8 @@ routing run again by hand on the tree database with ``-allow_congestion``
 gave the same 142 cells of overflow layer by layer, so the failure repeats
 exactly. Its heat map could not be drawn there, since OpenROAD refuses
 ``gui::set_display_controls`` outside the GUI (``GUI-0001``), so the flow's
-own congestion picture is also missing whenever it runs in batch. The next
+own congestion picture (``6_2_congestion.png``) shows the layout without
+the heat map whenever the flow runs in batch. The next
 run starts from the tree database with a congestion map drawn under Xvfb or
 from the report.
 
