@@ -249,11 +249,17 @@ proc view_internal_latency {clock} {
     return $value
 }
 
-size_clock_drivers tree
+# The window is measured from the tree as built. The slew splits below put
+# a buffer ahead of a few leaf buffers, whose registers then stand about
+# 0.2 ns after the rest: in run r23 they lifted the latest register from
+# 3.138 to 3.353 ns and the floor above the mean arrival (2.903 against
+# 2.853 ns), and 1,527 balance buffers went in where earlier trees took 162
+# to 235. Paths into those few later registers are left to hold repair.
 set latest 0.0
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
     set latest [expr {max($latest, [dict get $corners slow] * 1e9)}]
 }
+size_clock_drivers tree
 set floor [expr {$latest - $balance_window}]
 set internal [view_internal_latency core_clk]
 set buffer_count 0
@@ -306,7 +312,14 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0.05
+# Hold is repaired here to the margin that global routing repairs to. The
+# band is full after the tree (up to 96% of a 250 um stretch in run r23),
+# and the 1,236 delay cells that global routing's repair added at 0.1 ns,
+# on top of this stage's at 0.05 ns, were legalized up to 744 um from
+# their places (HPWL +8%) into routed wiring. Placed here, they are
+# legalized before any net is routed.
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -333,7 +346,7 @@ detailed_placement -max_displacement {1200 400}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 size_clock_drivers repaired
 global_connect
 detailed_placement -max_displacement {1200 400}
