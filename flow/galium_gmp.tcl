@@ -42,3 +42,8 @@ set place_density 0.65
 # 5% of Metal3 held back no net of the same tree database ran over twice
 # its bounding box. Metal5 has no pins and no grid at this level.
 set route_adjustments {Metal2 0.65 Metal3 0.05 Metal4 0.15 Metal5 0.0}
+
+# The band is up to 96% full over stretches of 250 um after the tree, so
+# global routing's diodes and repairs are legalized with every other cell
+# held where it is (see flow/global_route.tcl).
+set legalize_new_cells_only 1

@@ -6,6 +6,50 @@ load_corners 6_1_cts.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# The top's band is dense enough that the default search can leave a cell
+# without a site, so the legalizer may look further.
+set displacement {1200 400}
+
+# New cells only
+# A level may keep every placed cell where it is while the cells that this
+# stage adds or changes are legalized. In the top's band, 96% full over
+# stretches of 250 um after the tree, the legalization after run r23's
+# repairs moved cells that had not changed by up to 744 um, which left
+# buffers driving 1.5 pF at slews of 10 to 25 ns (setup -91.8 ns). With
+# the other cells held, a new cell takes the nearest free site instead.
+if {![info exists legalize_new_cells_only]} {
+    set legalize_new_cells_only 0
+}
+proc placed_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        }
+    }
+    return $cells
+}
+proc legalize {before} {
+    global legalize_new_cells_only displacement
+    set held {}
+    if {$legalize_new_cells_only} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                    && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        puts "Legalization holds [llength $held] cells"
+    }
+    detailed_placement -max_displacement $displacement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+set cells_before [placed_cells]
+
 # Input diodes
 # The partition's abstract carries no antenna area, so the top's router can
 # leave a long wire on an input pin. A diode beside each input pin protects
@@ -94,11 +138,8 @@ foreach inst [$block getInsts] {
 }
 puts "Block diodes: $count"
 
-# The top's band is dense enough that the default search can leave a cell
-# without a site, so the legalizer may look further.
-set displacement {1200 400}
 global_connect
-detailed_placement -max_displacement $displacement
+legalize $cells_before
 check_placement -verbose
 
 # Layer adjustments
@@ -149,6 +190,7 @@ report_clock_slack routed_global
 # estimate, and sign-off adds 12% of capacitance at the slow corner, so slew,
 # load and hold keep wide margins here. The repaired cells are legalized and
 # only the nets that moved are routed again.
+set cells_before [placed_cells]
 repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
@@ -159,7 +201,7 @@ repair_timing -hold -hold_margin 0.1
 # report lists for detailed routing to resolve; the count is printed (none
 # in run r13).
 global_route -start_incremental
-detailed_placement -max_displacement $displacement
+legalize $cells_before
 check_placement -verbose
 set repair_report [file join $build_dir 6_2_congestion_repair.rpt]
 file delete $repair_report
@@ -175,7 +217,21 @@ puts "Repaired routes: $overflow_gcells gcells over capacity"
 # Antennas
 # The diodes' routes, like the repaired nets' above, may leave gcells over
 # capacity (GRT-0232 in run r13 otherwise).
+# With new cells only, every placed cell is held while the repair places
+# its diodes.
+set held {}
+if {$legalize_new_cells_only} {
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+}
 repair_antennas sg13g2_antennanp -iterations 5 -allow_congestion
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 check_antennas -report_file [file join $build_dir 6_2_antenna.rpt]
 
