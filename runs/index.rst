@@ -485,3 +485,16 @@ clocks. A dash means the stage was not reached.
      - 0
      - -
      - -
+   * - r24
+     - a2f8f08
+     - galium_gmp
+     - run r23's top from the tree stage: balance window from the tree as
+       built, hold repaired to 0.1 ns in the tree stage, global routing's
+       diodes and repairs legalized with every other cell held; global
+       routing without overflow, no antenna violation
+     - +0.103 (global route)
+     - 0
+     - +0.077 (global route, fast)
+     - 0
+     - -
+     - 1,022,600 (cells after the tree, without macros)

@@ -1,0 +1,129 @@
+Run r24: the top from the tree stage, with new cells legalized around held ones
+===============================================================================
+
+Run r24 takes up run r23's build folder and clone. The partition is run
+r23's, signed off there; the top's stages up to scan stitching are run r23's
+(commit ``6e6d495``, ``THREADS=12``). The tree stage was run again at commit
+``0149bdd`` and global routing at commit ``a2f8f08``, both at ``THREADS=8``;
+detailed routing and the stages after it run at ``THREADS=12``. The RTL is
+that of commit ``149c359`` throughout.
+
+What stopped run r23's top
+--------------------------
+
+Run r23's global routing was run again from its tree database
+(``6_1_cts.odb``, 1,527 balance buffers) with a copy of
+``flow/global_route.tcl`` that also wrote the database before and after the
+repair and after the legalization, counted the cells by master and listed
+the cells that the legalization moved by more than 50 um. It reproduced run
+r23's figures.
+
+- The repair added 1,264 cells, not the 40 that the resizer's summary lines
+  give (``Inserted 28 buffers``, ``Inserted 12 hold buffers``): 1,236 of
+  them were sg13g2_dlygate4sd3_1 cells for 1,733 endpoints under the 0.1 ns
+  hold margin, almost all on the D and SCD pins of the word queues' slot
+  registers.
+- The legalization then moved 1,562 cells by more than 50 um. The largest
+  moves, up to 744 um, took tie cells and buffers from the band's east end
+  (x about 6,200 um) to x about 5,500 um.
+- Cell area over each 250 um stretch of the band (its full height, partition
+  tops to the die's north row) showed why. After global placement it lies
+  between 63% and 75% except over the middle of pair 1 (40% to 55%). After
+  the tree stage it reached 90% to 96% over x = 3,000 to 3,250 um and
+  x = 5,500 to 6,000 um, where the queues' registers take most of the tree
+  stage's delay cells, and stayed at 42% to 58% over pair 1.
+- The final report's paths run through buffers that the legalization had
+  moved hundreds of microns: ``place20060`` (buf_16) drove 1.458 pF and
+  ``place20055`` (buf_1) 1.007 pF at a slew of 5.7 ns, and ``report_check_types``
+  listed pins at slews of 10 to 25 ns against the limit of 2.51 ns. These
+  gave setup -91.8 ns at slow.
+
+The tree's 1,527 balance buffers had a cause of their own. The stage's
+clock-slew splits put a buffer ahead of a few leaf buffers (``wire24837``
+and the loop filter's gated word 7), which made their registers the latest
+(3.353 ns against 3.138 ns before the splits). Measured from them, the
+balance floor (2.903 ns) lay above the mean arrival (2.853 ns), and 1,201
+register groups took buffers in the first pass.
+
+Changes
+-------
+
+- Commit ``0149bdd`` (``flow/cts_top.tcl``): the balance window is measured
+  from the tree as built, before the splits, and the stage repairs hold to
+  0.1 ns, the margin that global routing repairs to. The stage then took
+  183 balance buffers (floor 2.688 ns; arrivals 2.661 to 3.320 ns at slow
+  after repair) and 3,304 hold buffers (53,953 um², 5.28% of the standard
+  cells, budget 8%), against 1,527 and 1,880 at 0.05 ns. Its own report
+  ended with setup -0.180 ns at slow (3 endpoints) and hold +0.060 ns at
+  fast.
+- Global routing of that database with the stage unchanged still added 545
+  delay cells for 687 endpoints under 0.1 ns, and its legalization moved
+  cells by up to 738 um (HPWL +6%), so the band's density, not the count of
+  balance buffers, is what the legalizer met. That run was stopped in its
+  antenna rounds.
+- Commit ``a2f8f08`` (``flow/global_route.tcl``, ``flow/galium_gmp.tcl``): a
+  level may legalize the stage's diodes and repairs with every other placed
+  cell held (``LOCKED``), and may hold every cell while the antenna repair
+  places its diodes; the top does, the partition's default is unchanged. A
+  new cell then takes the nearest free site, however far, and no cell that
+  was already routed moves.
+
+The partition's stamps
+----------------------
+
+Commit ``a2f8f08`` changes ``flow/global_route.tcl``, which the partition's
+stages read too, and ``flow/galium_gmp.tcl``, which every top stage reads.
+Neither change alters what the partition or the top's stages before global
+routing do. In this build folder the stage stamps were written anew from
+the new files and the stage databases marked up to date with ``make -t``,
+instead of being rebuilt. On the way make ran the partition's global
+routing once (81 s): the stamp of its detailed routing, a hash of that
+database's content among others, came out unchanged, so the new database
+is byte for byte the old one. Make also wrote the partition's fast timing
+view again from the same final database. A clean run rebuilds every stage.
+
+Global routing
+--------------
+
+The stage took 262 s at 8 threads, and the clock-detour check passed
+(``Clock detours: 0 of 2330 clock nets``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Diodes (219 at inputs, 1,552 at partition pins and SRAM-facing gates)
+     - legalized with 50,725 cells held; diodes moved up to 202 um
+   * - First routing
+     - no overflow after five extra iterations, 5,932,879 um
+   * - Timing on the routed estimate, before repair
+     - core_clk setup -0.194 ns at slow (3 endpoints), hold -0.165 ns at
+       slow and -0.167 ns at fast (48 endpoints)
+   * - Repair
+     - 38 buffers for slew and load, one cell sized for setup, hold for
+       711 endpoints under 0.1 ns (the resizer's summary says 15 hold
+       buffers; 521 new cells were legalized)
+   * - Legalization of the repairs, 52,495 cells held
+     - new cells placed up to 791.5 um from where the resizer put them,
+       HPWL +2%; no gcell over capacity after rerouting
+   * - Antenna repair, every cell held
+     - 6 diodes in the first round, then no violation
+   * - Stage report
+     - core_clk setup +0.103 ns at slow, hold +0.077 ns at fast; one
+       fanout violation, ``clkbuf_0_apb_clk`` (32 against 8), as in every
+       earlier run's report
+
+Holding the cells keeps each routed net where it was, but it sends a new
+cell as far as the nearest free site. In the routed database 811 of the
+4,084 delay cells have a pin partner more than 60 um away, and some of
+those placed by this stage stand more than 1 mm west of the queue
+registers they serve (``hold28967``, 1,254 um). Their nets add wire and
+delay on hold paths; the paths still met setup in the stage report. Room
+for these cells beside the queues' registers is not provided by the flow.
+
+.. image:: r24_galium_gmp_global_route.png
+   :alt: The top after global routing in run r24, the band above the four partitions
+
+The picture is the stage's own; the congestion heat map needs the GUI and is
+not drawn in a batch session.
