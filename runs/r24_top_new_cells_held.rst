@@ -80,7 +80,9 @@ instead of being rebuilt. On the way make ran the partition's global
 routing once (81 s): the stamp of its detailed routing, a hash of that
 database's content among others, came out unchanged, so the new database
 is byte for byte the old one. Make also wrote the partition's fast timing
-view again from the same final database. A clean run rebuilds every stage.
+view again from the same final database; a third writing of it into a
+scratch folder gave the same file byte for byte. A clean run rebuilds every
+stage.
 
 Global routing
 --------------
