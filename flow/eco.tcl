@@ -236,7 +236,16 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-detailed_placement
+# The legalizer looks 500 sites (240 um) each way by default. The top's
+# band is 95% to 97% full over x = 5,500 to 6,200 um after global routing
+# (run r24), whose own new cells took free sites up to 791 um away, so a new
+# cell at the top may go as far as global routing lets it. Every other cell
+# is locked, so only new and resized cells move.
+if {$top_level} {
+    detailed_placement -max_displacement {1200 400}
+} else {
+    detailed_placement
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
