@@ -84,6 +84,10 @@ view again from the same final database; a third writing of it into a
 scratch folder gave the same file byte for byte. A clean run rebuilds every
 stage.
 
+Commit ``43dc524`` changes ``flow/eco.tcl`` for the top only (below), and the
+partition's ECO stamp was written anew in the same way, with its ECO,
+final, GDS and view files marked up to date; no partition stage ran for it.
+
 Global routing
 --------------
 
@@ -129,3 +133,15 @@ for these cells beside the queues' registers is not provided by the flow.
 
 The picture is the stage's own; the congestion heat map needs the GUI and is
 not drawn in a batch session.
+
+After global routing
+--------------------
+
+The band is 95% to 97% full over x = 5,500 to 6,200 um in the routed
+database, and global routing's new cells took free sites up to 791 um
+away there. The ECO stage locks every unchanged cell, but its
+legalizer looked only 500 sites (240 um) each way, the default, so a hold
+cell that the ECO adds by a queue register at the east end would have
+found no site. Commit ``43dc524`` lets the top's ECO place new cells up to
+1,200 um away, as global routing does; the partition's call is unchanged.
+The change went in while detailed routing ran, before the ECO stage began.
