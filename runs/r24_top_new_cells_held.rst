@@ -145,3 +145,6 @@ cell that the ECO adds by a queue register at the east end would have
 found no site. Commit ``43dc524`` lets the top's ECO place new cells up to
 1,200 um away, as global routing does; the partition's call is unchanged.
 The change went in while detailed routing ran, before the ECO stage began.
+The make that runs the stages from detailed routing on was started at
+commit ``a2f8f08`` and writes that name into the top's ``source_commit``,
+while its ECO stage reads ``flow/eco.tcl`` of commit ``43dc524``.
