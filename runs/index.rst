@@ -491,7 +491,8 @@ clocks. A dash means the stage was not reached.
      - run r23's top from the tree stage: balance window from the tree as
        built, hold repaired to 0.1 ns in the tree stage, global routing's
        diodes and repairs legalized with every other cell held; global
-       routing without overflow, no antenna violation
+       routing without overflow, no antenna violation; detailed routing's
+       first pass without violation, its antenna round still routing
      - +0.103 (global route)
      - 0
      - +0.077 (global route, fast)

@@ -148,3 +148,19 @@ The change went in while detailed routing ran, before the ECO stage began.
 The make that runs the stages from detailed routing on was started at
 commit ``a2f8f08`` and writes that name into the top's ``source_commit``,
 while its ECO stage reads ``flow/eco.tcl`` of commit ``43dc524``.
+
+Detailed routing
+----------------
+
+The stage began at 10:12 UTC at 12 threads. Its first routing ended without
+violation after 1 h 52 min (wire 5,070,535 um, 428,004 vias); twice a
+single worker held an iteration for 15 to 25 minutes at one thread. The
+router's antenna check then found 87 nets (92 pins) over the ratio, where
+global routing's check had found none, so the stage's first antenna round
+added 165 diodes and routed again: 11,651 violations after the first
+iteration, 1,921, 1,752, 289, 153 and then 53, which stood through two
+more iterations at 13:54 UTC. The stage may take a second antenna round.
+Its database, the ECO stages, the final stage, the GDS and the views, the
+top's sign-off, the own checks that read the top and ``make handoff`` had
+not run when this record was written; the build folder keeps every stage
+database so far.
