@@ -158,8 +158,9 @@ single worker held an iteration for 15 to 25 minutes at one thread. The
 router's antenna check then found 87 nets (92 pins) over the ratio, where
 global routing's check had found none, so the stage's first antenna round
 added 165 diodes and routed again: 11,651 violations after the first
-iteration, 1,921, 1,752, 289, 153 and then 53, which stood through two
-more iterations at 13:54 UTC. The stage may take a second antenna round.
+iteration, 1,921, 1,752, 289, 153 and 53, and none after its last
+iteration. The antenna check then found 16 nets, and the stage's second
+and last round added 26 diodes and was routing again at 14:17 UTC.
 Its database, the ECO stages, the final stage, the GDS and the views, the
 top's sign-off, the own checks that read the top and ``make handoff`` had
 not run when this record was written; the build folder keeps every stage
