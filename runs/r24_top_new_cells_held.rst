@@ -165,3 +165,39 @@ Its database, the ECO stages, the final stage, the GDS and the views, the
 top's sign-off, the own checks that read the top and ``make handoff`` had
 not run when this record was written; the build folder keeps every stage
 database so far.
+
+Detailed routing, second start
+------------------------------
+
+The session that ran the stage ended during the second antenna round, and
+with it the stage, before its database was written. The stage was started
+again at 15:10 UTC on 2026-12-25 from the same global-routing database and
+clone (commit ``72ad9fb``, whose flow files are those of commit
+``43dc524``), at ``THREADS=12`` again, with ``make gds-top views-top``. Before
+the start, each top stage's stamp recipe was evaluated by hand: the hashes
+of floorplan through detailed routing equal their stamps, so make began at
+detailed routing. From this start on the top's ``source_commit`` reads
+``43dc524``, the last commit that changed the sources.
+
+Own checks on the placed top
+----------------------------
+
+The two own checks that read only the placed databases were run on this
+build folder while detailed routing ran (``make prove-exceptions
+check-floorplan-top THREADS=3``):
+
+- ``make prove-exceptions``: every exception of both levels in both modes
+  lies between clocks or starts at an asynchronous port (top: 14
+  exceptions, 98 endpoints in function mode and 3,039 in shift mode;
+  partition: 12 exceptions, 217 and 1,940 endpoints).
+- ``make check-floorplan-top``: floorplan and scan targets met on both
+  placed databases (top: 8,962 core_clk scan flops in 9 chains and 176
+  apb_clk flops in 1 chain, each of at most 1,000).
+
+A trial of the ECO's repair and legalization on the global-routing
+database, in a scratch folder and on placement estimates rather than
+extracted wires, added 221 cells and resized 30, legalized them with every
+other cell held (8 resized cells moved more than 15 um, the farthest 306
+um), and left core_clk setup at +0.324 ns at slow and hold at +0.072 ns at
+fast. The ECO stage itself repairs on extracted wires, so its figures will
+differ.
