@@ -491,9 +491,11 @@ clocks. A dash means the stage was not reached.
      - run r23's top from the tree stage: balance window from the tree as
        built, hold repaired to 0.1 ns in the tree stage, global routing's
        diodes and repairs legalized with every other cell held; global
-       routing without overflow, no antenna violation; detailed routing's
-       first pass without violation, its antenna round still routing
-     - +0.103 (global route)
+       routing without overflow, no antenna violation; detailed routing
+       without violation after two antenna rounds (started again after a
+       session stop); the ECO's legalization sends cells up to 879 um at
+       the band's east end, so the layout is not expected to meet setup
+     - +0.103 (global route); -1.379 (routed, before the ECO)
      - 0
      - +0.077 (global route, fast)
      - 0

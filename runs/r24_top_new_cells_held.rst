@@ -201,3 +201,85 @@ other cell held (8 resized cells moved more than 15 um, the farthest 306
 um), and left core_clk setup at +0.324 ns at slow and hold at +0.072 ns at
 fast. The ECO stage itself repairs on extracted wires, so its figures will
 differ.
+
+Detailed routing, result
+------------------------
+
+The second start ended without violation in 12,113 s (3 h 22 min) at 12
+threads. Its first routing was violation-free after about 1 h 30 min; the
+first antenna round (87 nets, 165 diodes) routed again from 11,651
+violations through 1,921, 1,752, 289, 153, 53, 53, 1 and 1 to none, one
+worker holding an iteration at one thread for about 25 minutes; the second
+(16 nets, 26 diodes) from 2,478 through 302, 264, 105 and 40 to none. The
+router's check then found one net over the antenna ratio. Wire 5,077,274
+um, 431,471 vias. The counts of the first start's iterations were the same
+up to the first antenna round's sixth iteration (53), where the first start
+reached none and the second needed three more.
+
+The ECO stage
+-------------
+
+The ECO stage began at 18:32 UTC. On the extracted wires of the routed
+database its report before repair reads core_clk setup -1.379 ns at slow
+(32 endpoints) and hold -0.033 ns at fast (8 endpoints), against +0.103 ns
+and +0.077 ns on global routing's estimate. The worst setup paths run from
+a word queue's read select (``gen_queue[3].u_queue.read[0]_reg``) through
+a chain of nine placement buffers, each driving six to eight loads at
+slews of 0.3 to 0.6 ns, and then through two or three delay cells into the
+queue's output register (``out_data[10]``, ``out_data[3]``); others end at
+the register file's ``group_read`` registers and at the loop filter's gated
+word 7.
+
+The stage then added 154 partition-output buffers and 4 clock fanout
+buffers, took four delay buffers out of the tx_clk chains of pairs 1 and 2,
+and repaired: 534 buffers and 275 resized cells for slew and load, 31
+resized cells and 4 buffers for setup (its estimate +0.368 ns), and 269
+delay cells for hold at 381 endpoints. The legalization of those 1,269
+cells, every other cell held, moved cells up to 879 um (HPWL +2%). Its
+detailed routing of every signal net began from 101,106 violations and was
+under way when this was written.
+
+A copy of the stage in a scratch folder, stopped after the legalization,
+showed where the cells went: 51 of the 304 resized cells and 254 of the 965
+new cells moved more than 50 um, among them 26 word-queue and packer
+registers sized from sg13g2_sdfrbpq_1 to _2 and moved 500 to 880 um
+(``gen_queue[3].u_queue.load[1]_reg``, 878 um). Timed on placement
+estimates alone, the database after the repair and before the legalization
+has core_clk setup +0.784 ns at slow, and after the legalization -1.123 ns
+(4 endpoints, the queue 3 output registers: the read-select buffers that
+the repair added sit far from their loads). The routed database on the same
+estimates has +0.063 ns.
+
+Three other legalizations were tried on that scratch copy, with the
+unchanged cells in the rows of each new or resized cell and the rows next
+to it set free within 20, 40 and 80 um (and two rows for 40 um, three for
+80 um). New and resized cells then stayed within 195 um, but 815 to 826 of
+the freed cells moved more than 50 um, and setup on placement estimates
+came out at -3.569, -1.622 and -4.105 ns. The band has no room for the
+ECO's cells at its east end, whoever moves.
+
+The delay cells hold slack that the routed top no longer needs: the three
+in series before ``out_data[3]`` (``hold26197`` to ``hold26199``, 0.82 ns
+at fast together) leave that path 0.981 ns of hold slack at fast on the
+routed database. A scratch pass that took a delay cell out wherever hold
+slack through it stayed at least 0.55 ns at fast and 1.25 ns at slow, one
+cell at a time with timing updated after each, took out 401 of the 4,084
+and left the worst setup and hold as they were. Those bounds allow the
+cell's largest delay at each corner; a bound from each cell's own delay
+would take out more.
+
+.. image:: r24_galium_gmp_eco_cells.png
+   :alt: The 965 cells that the ECO added and the 304 it resized, where the
+         scratch copy's legalization put them, in the band above the four
+         partitions
+
+The picture was drawn by ``scripts/moved_cells_picture.tcl`` (``STEP=list``
+on the routed database, then ``STEP=draw`` on the scratch copy's legalized
+database with ``FAR=50``): it keeps the partitions and every cell that was
+added or resized, or moved more than 50 um (none), and shows that the
+ECO's cells spread along the whole band.
+
+The ECO stage's database will carry the far-placed cells, and the stages
+after it size cells but do not move them more than 15 um, so this layout is
+not expected to meet setup at sign-off. The ECO, its detailed routing and
+the later stages were left to run on, to give the routed figures.
