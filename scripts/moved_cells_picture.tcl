@@ -8,6 +8,7 @@
 # partitions and the cells that the stage added, resized or moved more than
 # FAR um.
 source flow/load.tcl
+source scripts/cells_picture.tcl
 read_views
 set step $::env(STEP)
 if {$step eq "list"} {
@@ -59,17 +60,4 @@ foreach inst [$block getInsts] {
     }
 }
 puts "Cells drawn: [dict get $kept added] added, [dict get $kept resized] resized, [dict get $kept moved] moved over $::env(FAR) um"
-foreach row [$block getRows] {
-    odb::dbRow_destroy $row
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-    } elseif {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-gui::set_display_controls "Instances/StdCells/*" visible true
-save_image -resolution 1.5 $::env(PICTURE)
+save_cells_picture $::env(PICTURE)
