@@ -261,12 +261,17 @@ ECO's cells at its east end, whoever moves.
 The delay cells hold slack that the routed top no longer needs: the three
 in series before ``out_data[3]`` (``hold26197`` to ``hold26199``, 0.82 ns
 at fast together) leave that path 0.981 ns of hold slack at fast on the
-routed database. A scratch pass that took a delay cell out wherever hold
-slack through it stayed at least 0.55 ns at fast and 1.25 ns at slow, one
-cell at a time with timing updated after each, took out 401 of the 4,084
-and left the worst setup and hold as they were. Those bounds allow the
-cell's largest delay at each corner; a bound from each cell's own delay
-would take out more.
+routed database. Two scratch passes tried to take such delay cells out with the resizer's
+``remove_buffers``, one cell at a time, wherever hold slack through the
+cell stayed at least 0.55 ns at fast and 1.25 ns at slow (401 cells
+qualified), and in a second pass 0.45 ns and 1.10 ns (1,108 cells). Every
+call reported ``Removed 0 buffers``: the command took none of the
+sg13g2_dlygate4sd3_1 cells out, so both passes left the database, its
+timing and the ECO's later repairs and legalization exactly as before
+(the second pass ran on into the repair and gave the same 534 buffers,
+275 resized cells, 269 delay cells and -1.123 ns). Why the command leaves
+these cells was not found in this session; taking them out needs another
+way.
 
 .. image:: r24_galium_gmp_eco_cells.png
    :alt: The 965 cells that the ECO added and the 304 it resized, where the
