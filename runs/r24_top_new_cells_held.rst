@@ -273,6 +273,17 @@ timing and the ECO's later repairs and legalization exactly as before
 these cells was not found in this session; taking them out needs another
 way.
 
+A table of every delay cell on the routed database (its place, and the
+worst hold slack at fast and at slow and setup slack at slow through its
+output, on the ECO's extraction; a scratch file, not kept in the
+repository) gives the size of that room: 3,314 of the 4,084 delay cells
+have at least 0.3 ns of hold slack at fast, about one such cell's delay
+there, 1,120 at least 0.45 ns and 343 at least 0.6 ns. Of the 1,631 delay
+cells east of x = 5,000 um, 1,387 have at least 0.3 ns. Cells in series
+share their paths, so these counts bound what could go, they are not a
+count of cells that can all go together. 33 delay cells lie on paths with
+less than 0.3 ns of setup slack at slow.
+
 .. image:: r24_galium_gmp_eco_cells.png
    :alt: The 965 cells that the ECO added and the 304 it resized, where the
          scratch copy's legalization put them, in the band above the four
