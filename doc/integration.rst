@@ -473,7 +473,8 @@ them at the pins and registers:
   now flushes one ``core_clk`` cycle later than before (see the interface
   specification's Requests that meet).
 - PTP_RD and RD_ERR keep their values while ``tx_rst_n`` is low.
-- After a queue overflow the superblock with the gap is not sent.
+- After a queue overflow the superblock with the gap is not sent, except in
+  the case that the interface specification's Input rule gives.
 - The APB link resets assert and release on their own clock. The APB side
   now answers with ``apb_pslverr`` from the fourth ``apb_clk`` edge after
   ``core_rst_n`` falls, and after release from cycle 4 or 5 (the interface

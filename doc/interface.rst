@@ -341,7 +341,9 @@ emptied at the same time, which loses eight more words without counting them.
 The client's stream then has a gap, so its delineation fails at the next GFP
 header (counted in SB[31:16] if it was in SYNC). The superblock being written
 (the one whose frame holds the gap) is lost, and writing restarts as after a
-flush. Other clients are not affected.
+flush. If the gap leaves that superblock's CRC-16 good (one case in 65,536),
+it is sent when the tributary's next word comes after its publish (the
+specification's Write side section). Other clients are not affected.
 
 Client outputs
 ==============
