@@ -243,7 +243,7 @@ $(TOP)/stamp/route: flow/detail_route.tcl $(TOP_CORNERS) $(TOP)/6_2_global_route
 $(TOP)/6_3_route.odb: $(TOP)/stamp/route
 	$(call timed,detail_route,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_3_route.log flow/detail_route.tcl)
 
-$(TOP)/stamp/eco: flow/eco.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_3_route.odb
+$(TOP)/stamp/eco: flow/eco.tcl flow/delay_cells.tcl flow/spef.tcl $(TOP_CORNERS) $(TOP)/6_3_route.odb
 	$(stamp)
 $(TOP)/6_4_eco.odb: $(TOP)/stamp/eco
 	$(call timed,eco,LEVEL=galium_gmp $(OPENROAD) -log $(TOP)/log/6_4_eco.log flow/eco.tcl)

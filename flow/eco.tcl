@@ -181,6 +181,21 @@ if {$top_level} {
     }
 }
 
+# Delay cells with hold to spare (flow/delay_cells.tcl)
+# At the top, a delay cell goes where the hold path through it keeps
+# 0.15 ns without it: the hold margin below, 0.08 ns, and 0.07 ns for the
+# wires that the merged nets get when they are routed again.
+if {$top_level} {
+    source flow/delay_cells.tcl
+    if {[remove_spare_delay_cells 0.15] > 0} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
+    }
+    report_clock_slack spare_delay_cells
+}
+
 # Slew, load and timing
 # At the top the new nets carry only placement estimates, which came out
 # up to a third under the extracted wires, so the top keeps wider margins.
