@@ -59,8 +59,11 @@ proc remove_delay_cell {inst} {
     odb::dbNet_destroy $out_net
 }
 
-proc remove_spare_delay_cells {margin} {
+proc remove_spare_delay_cells {margin list_file} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set list [open $list_file w]
+    puts $list "# cell x_um y_um hold_fast_ns delay_fast_ns hold_slow_ns delay_slow_ns"
     set candidates {}
     set total 0
     foreach inst [$block getInsts] {
@@ -84,18 +87,24 @@ proc remove_spare_delay_cells {margin} {
     foreach entry [lsort -real -decreasing -index 1 $candidates] {
         set inst [$block findInst [lindex $entry 0]]
         set keep 0
+        set figures {}
         foreach corner {fast slow} {
             set hold [delay_cell_hold $inst $corner]
             if {$hold eq "" || [lindex $hold 0] - [lindex $hold 1] < $margin} {
                 set keep 1
                 break
             }
+            lappend figures {*}$hold
         }
         if {!$keep} {
+            lassign [$inst getLocation] x y
+            puts $list [format "%s %.2f %.2f %.3f %.3f %.3f %.3f" [$inst getName] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] {*}$figures]
             remove_delay_cell $inst
             incr removed
         }
     }
+    close $list
     puts [format "Delay cells: %d of %d removed, %d with at least the margin at their output and no port" \
         $removed $total [llength $candidates]]
     return $removed

@@ -187,7 +187,7 @@ if {$top_level} {
 # wires that the merged nets get when they are routed again.
 if {$top_level} {
     source flow/delay_cells.tcl
-    if {[remove_spare_delay_cells 0.15] > 0} {
+    if {[remove_spare_delay_cells 0.15 [file join $build_dir 6_4_delay_cells_removed.txt]] > 0} {
         estimate_parasitics -placement
         foreach corner {slow fast} {
             read_spef -corner $corner [corner_spef $spef $corner]
