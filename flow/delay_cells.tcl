@@ -42,11 +42,15 @@ proc delay_cell_hold {inst corner} {
     return [list [get_property $path slack] [expr {$output - $input}]]
 }
 
+set merged_nets {}
+
 proc remove_delay_cell {inst} {
+    global merged_nets
     set input [$inst findITerm A]
     set output [$inst findITerm X]
     set in_net [$input getNet]
     set out_net [$output getNet]
+    lappend merged_nets [$in_net getName]
     foreach iterm [$out_net getITerms] {
         if {$iterm ne $output} {
             $iterm disconnect
@@ -108,4 +112,28 @@ proc remove_spare_delay_cells {margin list_file} {
     puts [format "Delay cells: %d of %d removed, %d with at least the margin at their output and no port" \
         $removed $total [llength $candidates]]
     return $removed
+}
+
+# The global router's incremental session routes again only the nets whose
+# pins change inside it. Each merged net that still stands gets one load
+# taken off and put back, which puts it on that list.
+proc mark_merged_nets {} {
+    global merged_nets
+    set block [ord::get_db_block]
+    set count 0
+    foreach name [lsort -unique $merged_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                incr count
+                break
+            }
+        }
+    }
+    puts "Delay cells: $count merged nets marked for global routing"
 }

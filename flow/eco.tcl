@@ -48,10 +48,32 @@ proc snapshot {} {
 
 lassign [snapshot] cells_before nets_before
 
+# Delay cells with hold to spare (flow/delay_cells.tcl)
+# At the top, a delay cell goes where the hold path through it keeps
+# 0.15 ns without it: the hold margin below, 0.08 ns, and 0.07 ns for the
+# wires that the merged nets get when they are routed again. The cells go
+# before the global router's incremental session begins: destroyed inside
+# it, their nets stayed on the router's list of changed nets, and ending the
+# session then stopped with a segmentation fault in updateDirtyRoutes (run
+# r25). The merged nets are put on that list once the session has begun.
+if {$top_level} {
+    source flow/delay_cells.tcl
+    if {[remove_spare_delay_cells 0.15 [file join $build_dir 6_4_delay_cells_removed.txt]] > 0} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
+    }
+    report_clock_slack spare_delay_cells
+}
+
 # Repair
 # Only new and resized cells may move, so the routed neighbours keep their
 # wires.
 global_route -start_incremental
+if {$top_level} {
+    mark_merged_nets
+}
 
 # Partition outputs
 # A partition's view times each output against its load, and its weak
@@ -179,21 +201,6 @@ if {$top_level} {
     foreach pin $tx_pins {
         puts [format "%s: %.3f ns, delay buffers %s" $pin [slow_latency $pin] [delay_buffers $pin]]
     }
-}
-
-# Delay cells with hold to spare (flow/delay_cells.tcl)
-# At the top, a delay cell goes where the hold path through it keeps
-# 0.15 ns without it: the hold margin below, 0.08 ns, and 0.07 ns for the
-# wires that the merged nets get when they are routed again.
-if {$top_level} {
-    source flow/delay_cells.tcl
-    if {[remove_spare_delay_cells 0.15 [file join $build_dir 6_4_delay_cells_removed.txt]] > 0} {
-        estimate_parasitics -placement
-        foreach corner {slow fast} {
-            read_spef -corner $corner [corner_spef $spef $corner]
-        }
-    }
-    report_clock_slack spare_delay_cells
 }
 
 # Slew, load and timing
