@@ -55,16 +55,12 @@ lassign [snapshot] cells_before nets_before
 # before the global router's incremental session begins: destroyed inside
 # it, their nets stayed on the router's list of changed nets, and ending the
 # session then stopped with a segmentation fault in updateDirtyRoutes (run
-# r25). The merged nets are put on that list once the session has begun.
+# r25). The merged nets are put on that list once the session has begun,
+# and the parasitics are estimated and read again after that, since a net
+# touched after they were read stops the next buffer insertion (EST-0104).
 if {$top_level} {
     source flow/delay_cells.tcl
-    if {[remove_spare_delay_cells 0.15 [file join $build_dir 6_4_delay_cells_removed.txt]] > 0} {
-        estimate_parasitics -placement
-        foreach corner {slow fast} {
-            read_spef -corner $corner [corner_spef $spef $corner]
-        }
-    }
-    report_clock_slack spare_delay_cells
+    set spare_removed [remove_spare_delay_cells 0.15 [file join $build_dir 6_4_delay_cells_removed.txt]]
 }
 
 # Repair
@@ -73,6 +69,13 @@ if {$top_level} {
 global_route -start_incremental
 if {$top_level} {
     mark_merged_nets
+    if {$spare_removed > 0} {
+        estimate_parasitics -placement
+        foreach corner {slow fast} {
+            read_spef -corner $corner [corner_spef $spef $corner]
+        }
+    }
+    report_clock_slack spare_delay_cells
 }
 
 # Partition outputs
