@@ -501,3 +501,31 @@ clocks. A dash means the stage was not reached.
      - 0
      - -
      - 1,022,600 (cells after the tree, without macros)
+   * - r25
+     - 69fccf4
+     - client_pair
+     - both levels rebuilt from an empty build folder on a new machine; the
+       partition to GDS and views, byte for byte run r23's, SIGNOFF PASS
+       again (29 checks)
+     - +0.109 (sign-off, func slow)
+     - 0
+     - +0.047 (sign-off, func fast)
+     - 0
+     - 0
+     - 497,385 (standard cells)
+   * - r25
+     - ff509c4
+     - galium_gmp
+     - run r24's top again through detailed routing (no violation); the ECO
+       takes out 1,074 of 4,084 delay cells with hold to spare before its
+       repairs (two starts stopped on faults of the step, mended); a
+       scratch copy keeps setup at +0.530 ns on placement estimates after
+       the legalization; the ECO's routing and later stages not finished
+       when recorded
+     - -1.379 (routed, before the ECO); +0.530 (ECO legalization, placement
+       estimates)
+     - -15.532 (routed, before the ECO)
+     - -0.033 (routed, fast, before the ECO)
+     - 0
+     - 0 (detailed routing)
+     - 1,022,600 (cells after the tree, without macros)

@@ -121,3 +121,77 @@ run beside detailed routing:
 - ``make scan-shift-pair``: ``SCAN CHAINS PASS: client_pair, 5 chains with
   3675 scan flops as listed`` and ``SCAN SHIFT PASS: 5 chains, 7325 bits
   compared``.
+
+Detailed routing
+----------------
+
+Detailed routing of the top (``THREADS=12``) ended without violation in
+6,644 s (1 h 51 min) with 431,471 vias, run r24's count: the first routing,
+then two antenna rounds (165 and 26 diodes) whose violation counts followed
+run r24's second start (11,651, 1,921, 1,752, 289, 153, 53, ... to none;
+2,478 ... 40 to none).
+
+The ECO stage
+-------------
+
+On the extracted wires, before any change, the ECO reads core_clk setup
+-1.379 ns at slow (32 endpoints) and hold -0.033 ns at fast (8 endpoints),
+as in run r24.
+
+The first start (flow of commit ``aa54ec8``) took the delay cells out
+inside the global router's incremental session: 1,072 of the 4,084 went,
+and setup read -1.344 ns (24 endpoints) without them. The repairs then
+added 510 buffers and resized 267 cells for slew and load, resized 25 and
+added 4 buffers for setup, and added 278 delay cells for hold at 391
+endpoints; the legalization of those 1,240 cells, every other cell held,
+moved them up to 762.1 um (HPWL +1%). Ending the incremental session then
+stopped with a segmentation fault in the router's ``updateDirtyRoutes``:
+the destroyed output nets had stayed on its list of changed nets. Commit
+``02f479b`` takes the cells out before the session begins and puts the
+merged nets on the list inside it; its start stopped at the first buffer
+insertion with EST-0104, because those nets were touched after the
+parasitics were read. Commit ``ff509c4`` estimates and reads them again
+after that. The third start (make's ``source_commit`` names ``02f479b``,
+started a moment before ``ff509c4`` was committed with the same
+``flow/eco.tcl``) took out 1,074 cells and marked 1,027 merged nets. 515 of
+the cells stood east of x = 5,000 um and 225 over x = 2,750 to 3,500 um;
+their mean hold slack at fast was 0.570 ns and their mean delay there
+0.272 ns.
+
+.. image:: r25_galium_gmp_delay_cells_removed.png
+   :alt: The 1,074 delay cells that the ECO took out, where they stood in
+         the routed top, above the four partitions
+
+The picture was drawn by ``scripts/removed_cells_picture.tcl`` from the
+routed database and the ECO's list.
+
+A copy of that ECO in a scratch folder, stopped after the legalization and
+timed on placement estimates alone as in run r24's trial, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r24 (no cell taken out)
+     - Run r25
+   * - Cells that the repairs added or resized
+     - 1,269
+     - 1,243
+   * - Of those, moved more than 50 um by the legalization
+     - 305
+     - 121 (32 more than 100 um, the farthest 762.1 um)
+   * - core_clk setup at slow before the legalization
+     - +0.784 ns
+     - +0.601 ns
+   * - core_clk setup at slow after the legalization
+     - -1.123 ns
+     - +0.530 ns
+
+The same estimates put hold at fast at -0.151 ns both before and after the
+legalization, with estimates on every net rather than the extracted wires
+that the ECO repairs on, so that figure stands for the estimate, not the
+layout. The third start passed the end of the incremental session (1,243 cells
+added, resized or moved, 3,553 nets with new guides), and its antenna
+repair on the new guides put in 161 diodes. Its detailed routing of every
+signal net and the stages after it were running when this record was
+written.
