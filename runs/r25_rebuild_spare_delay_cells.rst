@@ -193,5 +193,11 @@ that the ECO repairs on, so that figure stands for the estimate, not the
 layout. The third start passed the end of the incremental session (1,243 cells
 added, resized or moved, 3,553 nets with new guides), and its antenna
 repair on the new guides put in 161 diodes. Its detailed routing of every
-signal net and the stages after it were running when this record was
-written.
+signal net began from 76,881 violations (run r24: 101,106) and stood at
+25,390, 25,823 and 6,572 after its next three iterations, about 12
+minutes each at 12 threads, at 05:29 UTC. That routing, the stages after
+it (sizing on the routed wires, the clock and antenna stages, the final
+stage), the GDS, the views, the top's sign-off, the own checks that read
+the routed top and ``make handoff`` had not finished when this record was
+written; the build folder keeps every stage database so far, and make goes
+on from the last stage that finished.
