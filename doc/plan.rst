@@ -1107,8 +1107,14 @@ below pass on the RTL under the sign-off tool's bench check.
        held low, LF_GAIN at 65,535)
      - pass
    * - jc_errors
-     - CRC-8 and CRC-5 errors counted exactly, Cm changes of 2%
-     - pass
+     - CRC-8 and CRC-5 errors counted exactly, Cm changes of 2%, and the CM
+       register of clients 0 to 3 read about every 2 us and compared whole
+       (Cm, CnD, II and DI) with the word that the JC bytes on the wire give:
+       those of the last frame with a good CRC-8 for Cm, II and DI, and of
+       the last with a good CRC-5 for CnD. A JC sent with a bad CRC-8 carries
+       II and DI opposite to those in use. Some read must match a word with
+       II set and one with DI set.
+     - pass, 184 reads, 67 with II and 13 with DI
    * - burst
      - input rule at its limit (no loss) and beyond it (counted drop, recovery)
      - pass
@@ -1135,7 +1141,12 @@ below pass on the RTL under the sign-off tool's bench check.
 Every run also checks the first phase-interpolator steps of all clients
 against the default frequency word, and workload and slow_clients compare
 each client's phase steps with its FREQ register. The workload ends with all
-clients disabled and enabled again in mid-traffic.
+clients disabled and enabled again in mid-traffic. Before their counting
+window, workload and slow_clients read the CM register of all eight clients
+about every 4 us and compare it as jc_errors does, without the demand for
+II and DI, since in that window each client's word in use is the reset
+value or that of its first JC, whose Cm rises from 0 (workload 256 reads,
+62 with II; slow_clients 240 reads, 46 with II).
 
 The sign-off tool's mutation check draws 30 mutants over all modules and 20
 more in control logic. In the partition's full run (run r10) the testbench

@@ -217,6 +217,7 @@ module galium_gmp_tb;
         logic [7:0] jc1;
         logic [7:0] jc2;
         logic [4:0] crc5;
+        logic [31:0] word;
 
         cs.cm_cur = cs.cm_next;
         want = cs.bits_per_cycle() * cs.frame_period;
@@ -233,6 +234,9 @@ module galium_gmp_tb;
         // A Cm that fails its CRC is not used, so the mapping keeps the old value
         if (cs.inject_crc8 > 0) begin
             cs.jc[2] ^= 8'h21;
+            // II and DI against those in use, so that a decoder that took this JC's flags would show it
+            word = (cs.cm_words.size() > 0) ? cs.cm_words[$] : 32'd0;
+            cs.jc[1][1:0] = ~{word[30], word[31]};
             cs.inject_crc8--;
             cs.crc8_sent++;
             cm = cs.cm_cur;
@@ -255,6 +259,18 @@ module galium_gmp_tb;
         cs.cm_next = cm;
         cs.cm_history.push_back(cm);
         cs.cnd_history.push_back(cnd);
+
+        // The CM register word that this frame's JC gives from the next frame on:
+        // a JC that fails CRC-8 keeps Cm, II and DI, and one that fails CRC-5 keeps CnD
+        word = (cs.cm_words.size() > 0) ? cs.cm_words[$] : 32'd0;
+        if (cs.jc[2] == crc8_jc({cs.jc[0], cs.jc[1]})) begin
+            word[13:0] = {cs.jc[0], cs.jc[1][7:2]};
+            word[30] = cs.jc[1][1];
+            word[31] = cs.jc[1][0];
+        end
+        if (cs.jc[5][7:3] == crc5_jc({cs.jc[3][7:3], cs.jc[4][7:3]}))
+            word[25:16] = {cs.jc[3][7:3], cs.jc[4][7:3]};
+        cs.cm_words.push_back(word);
     endfunction
 
     function automatic void make_beat(int trib, output logic [127:0] data, output bit sor, output bit sof);
@@ -1364,7 +1380,9 @@ module galium_gmp_tb;
             clients[c].lookalike_percent = 15;
         end
         set_pattern("eight");
-        start_traffic(fast ? 90000.0 : 85000.0);
+        start_traffic(0.0);
+        watch_cm_words($realtime + (fast ? 90000.0 : 85000.0), 8);
+        report_cm_words();
         for (int c = 0; c < 8; c++) begin
             read_client(c, 8'h0C, before_drop[c]);
             read_client(c, 8'h1C, before_rd_err[c]);
@@ -1810,6 +1828,66 @@ module galium_gmp_tb;
         end
     endtask
 
+    // CM register reads against the words that the bench's JC bytes give
+    int cm_reads = 0;
+    int cm_reads_ii = 0;
+    int cm_reads_di = 0;
+    int cm_misses = 0;
+
+    // A read's word is in use from some frame start between the read's start and its
+    // end: the word of frame f is in use from frame f + 1's start beat on, which reaches
+    // the JC stage a few core_clk cycles after the bench makes it. Before frame 1 starts,
+    // the word in use is the reset value, 0.
+    task automatic check_cm_word(int client);
+        client_state cs = clients[client];
+        logic [31:0] word;
+        int first;
+        int last;
+        bit found;
+        first = cs.cm_words.size() - 3;
+        read_client(client, 8'h00, word);
+        last = cs.cm_words.size() - 2;
+        found = (first < 0) && (word === 32'd0);
+        if (first < 0)
+            first = 0;
+        for (int i = first; i <= last; i++)
+            if (word === cs.cm_words[i])
+                found = 1'b1;
+        cm_reads++;
+        if (!found) begin
+            cm_misses++;
+            if (cm_misses <= 5)
+                fail($sformatf("client %0d: CM reads %08h, the JC of frames %0d to %0d gives %s", client, word,
+                               first, last, cm_word_list(cs, first, last)));
+        end else begin
+            cm_reads_ii += word[30];
+            cm_reads_di += word[31];
+        end
+    endtask
+
+    function automatic string cm_word_list(client_state cs, int first, int last);
+        string text = "";
+        for (int i = first; i <= last; i++)
+            text = {text, (text == "") ? "" : " ", $sformatf("%08h", cs.cm_words[i])};
+        return (text == "") ? "only the reset value" : text;
+    endfunction
+
+    function automatic void report_cm_words();
+        $display("CM register read %0d times, %0d with II and %0d with DI, %0d not as the JC gives",
+                 cm_reads, cm_reads_ii, cm_reads_di, cm_misses);
+    endfunction
+
+    // Waits until the given time, reading the CM register of clients 0 to count - 1 on the way
+    task automatic watch_cm_words(realtime end_time, int count);
+        while (end_time - $realtime > 3000.0) begin
+            for (int c = 0; c < count; c++)
+                check_cm_word(c);
+            wait_ns(1000.0);
+        end
+        if (end_time > $realtime)
+            wait_ns(end_time - $realtime);
+    endtask
+
     task automatic wait_frames(int count);
         for (int c = 0; c < 8; c++)
             while (sof_count[c] < count)
@@ -1826,7 +1904,7 @@ module galium_gmp_tb;
         clients[0].inject_crc8 = 2;
         clients[1].inject_crc5 = 2;
         clients[3].ppm = -20000.0;
-        wait_ns(34000.0);
+        watch_cm_words($realtime + 34000.0, 4);
         read_client(3, 8'h00, cm_register);
         if (clients[3].cm_history.size() < 3)
             fail("too few frames");
@@ -1834,7 +1912,10 @@ module galium_gmp_tb;
                  && cm_register[13:0] != clients[3].cm_history[$ - 2])
             fail($sformatf("client 3 CM register %0d, recent Cm %0d %0d", cm_register[13:0], clients[3].cm_history[$ - 1], clients[3].cm_history[$]));
         clients[3].ppm = 0.0;
-        wait_ns(56000.0);
+        watch_cm_words($realtime + 56000.0, 4);
+        report_cm_words();
+        if (cm_reads_ii == 0 || cm_reads_di == 0)
+            fail("no CM register read matched a JC with II and one with DI");
         for (int c = 0; c < 4; c++) begin
             read_client(c, 8'h08, value);
             $display("client %0d: JC_ERR CRC-8 %0d CRC-5 %0d, sent %0d and %0d", c, value[15:0], value[31:16], clients[c].crc8_sent, clients[c].crc5_sent);

@@ -366,6 +366,7 @@ package galium_gmp_tb_pkg;
         int  inject_crc5 = 0;
         int  crc8_sent = 0;
         int  crc5_sent = 0;
+        logic [31:0] cm_words[$];
 
         // Bench-side demapper
         int  mon_row = 0;
