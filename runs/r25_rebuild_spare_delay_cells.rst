@@ -198,6 +198,7 @@ signal net began from 76,881 violations (run r24: 101,106) and stood at
 minutes each at 12 threads, at 05:29 UTC. That routing, the stages after
 it (sizing on the routed wires, the clock and antenna stages, the final
 stage), the GDS, the views, the top's sign-off, the own checks that read
-the routed top and ``make handoff`` had not finished when this record was
-written; the build folder keeps every stage database so far, and make goes
-on from the last stage that finished.
+the routed top and ``make handoff`` had not finished when the session
+ended, which stopped the run during that routing. Its build folder was not
+kept: the next machine began with none, so a new run rebuilds both levels
+from the committed files.
