@@ -383,12 +383,22 @@ hold-budget: $(PAIR)/6_final.odb $(TOP)/6_final.odb
 
 # Sign-off of every level
 # The partition is signed off first, since the top's check of levels needs
-# its full run on the same GDS; the project's own checks follow.
+# its full run on the same GDS. The project's own checks read only the built
+# layouts, so they run beside the sign-off command with OWN_THREADS of their
+# own, their output in $(BUILD)/log/own_checks.log, which is printed at the
+# end; the target fails if either side fails.
+OWN_THREADS ?= 3
+OWN_CHECKS := four-state egress-latency cases reset-paths scan-shift-pair scan-shift-top prove-exceptions \
+	check-floorplan-top hold-table flat-timing clock-schedule antenna-strict
 signoff: gds-pair views-pair gds-top views-top
-	signoff run signoff/client_pair.toml -j $(THREADS)
-	signoff run signoff/galium_gmp.toml -j $(THREADS)
-	$(MAKE) four-state egress-latency cases reset-paths scan-shift-pair scan-shift-top prove-exceptions check-floorplan-top \
-	  hold-table flat-timing clock-schedule antenna-strict
+	mkdir -p $(BUILD)/log
+	$(MAKE) THREADS=$(OWN_THREADS) $(OWN_CHECKS) > $(BUILD)/log/own_checks.log 2>&1 & own=$$!; \
+	status=0; \
+	signoff run signoff/client_pair.toml -j $(THREADS) || status=1; \
+	if [ $$status = 0 ]; then signoff run signoff/galium_gmp.toml -j $(THREADS) || status=1; fi; \
+	wait $$own || status=1; \
+	cat $(BUILD)/log/own_checks.log; \
+	exit $$status
 
 ci:
 	scripts/ci.sh
