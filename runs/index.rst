@@ -529,3 +529,28 @@ clocks. A dash means the stage was not reached.
      - 0
      - 0 (detailed routing)
      - 1,022,600 (cells after the tree, without macros)
+   * - r26
+     - 89d165f
+     - client_pair
+     - both levels rebuilt again from an empty build folder; the partition
+       to GDS and views with run r23's sign-off figures, SIGNOFF PASS again
+       (29 checks)
+     - +0.109 (sign-off, func slow)
+     - 0
+     - +0.047 (sign-off, func fast)
+     - 0
+     - 0
+     - 497,385 (standard cells)
+   * - r26
+     - 87daa85
+     - galium_gmp
+     - run r25's top again through detailed routing and the ECO's repairs,
+       figure for figure; the ECO's routing of every signal net at 1,969
+       violations after ten iterations when recorded, still running; later
+       stages not run
+     - -1.379 (routed, before the ECO); +0.263 (ECO repair estimate)
+     - -15.532 (routed, before the ECO)
+     - -0.033 (routed, fast, before the ECO); +0.080 (ECO repair estimate)
+     - 0
+     - 1,969 (ECO routing, ten iterations)
+     - 1,022,600 (cells after the tree, without macros)
