@@ -546,8 +546,8 @@ clocks. A dash means the stage was not reached.
      - galium_gmp
      - run r25's top again through detailed routing and the ECO's repairs,
        figure for figure; the ECO's routing of every signal net at 1,969
-       violations after ten iterations when recorded, still running; later
-       stages not run
+       violations after ten iterations, then stalled on one worker at
+       1,592; later stages not run
      - -1.379 (routed, before the ECO); +0.263 (ECO repair estimate)
      - -15.532 (routed, before the ECO)
      - -0.033 (routed, fast, before the ECO); +0.080 (ECO repair estimate)

@@ -123,8 +123,11 @@ ninth iteration were shorts (1,542) and spacing misses (427), on Metal2 to
 Metal5; the router's report of where they lie is written only at the end,
 so this record does not say where they stand.
 
-The routing was left running when this record was written, about 5 h 20
-min into the session. The stages after it (sizing on the routed wires, the
+The tenth iteration then stood at half of its work, at 1,592 violations,
+from 05:47 UTC until at least 07:09 UTC with the process at one thread's
+CPU: one worker held it for over 80 minutes, so the routing was not
+converging when this record was written, about 6 h 40 min into the
+session, and the session's end stops it. The stages after it (sizing on the routed wires, the
 clock-slew and antenna stages, the final stage), the top's GDS and views,
 the sign-off of both levels together, the own checks that read the routed
 top and ``make handoff`` have not run on these sources, and the top of the
@@ -136,11 +139,30 @@ What the next run has to settle
 -------------------------------
 
 - Why the ECO's routing converges so much more slowly than the first
-  routing: the ECO's global routes are incremental (the 3,553 changed nets
-  routed over the others' guides), its 157 partition-output buffers and
-  510 slew buffers stand in the band that global routing found 86% to 97%
-  full, and its antenna repair legalized with no cell held (its summary
-  lists all 52,982 cells), where global routing's holds every placed cell.
-  None of these was measured in this run.
+  routing. Candidates: the ECO's global routes are incremental (the 3,553
+  changed nets routed over the others' guides; in the first scratch copy
+  below, the incremental router ended without the error that it gives on
+  overflow and wrote no congestion report), its 157
+  partition-output buffers and 510 slew buffers stand in the band that
+  global routing found 86% to 97% full, and its antenna repair legalizes
+  with no cell held, where global routing's holds every placed cell.
+- That last one was measured in two scratch copies of the ECO (not kept in
+  the flow), each from this run's ``6_3_route.odb`` in a build folder of
+  its own. The first, at 4 threads, stopped before detailed routing and
+  compared every cell's place before and after the antenna repair: it
+  moved 563 cells that were already placed, 133 of them more than one
+  gcell (7.2 um), the farthest 26.9 um, after their guides were made. The
+  second, at 8 threads, held every placed cell through the antenna repair
+  as global routing does: no placed cell moved, one round of 133 jumpers
+  and 161 diodes left no violation on the guides (the flow's needed a
+  second round of 3 jumpers and 10 diodes), and its detailed routing went
+  from 68,091 violations after the first routing to 22,039 after the
+  first iteration, against 76,881 and 25,390 in the ECO stage at 12
+  threads. That is about a tenth fewer at the same point, not a cure, and
+  the thread counts differ, so it shows the effect's size, not its whole
+  cause.
+- Where the region that holds one worker lies: the router writes its
+  violation report only at the end of the routing, so a run that is to be
+  judged in its iterations needs the report written on the way.
 - A stage boundary before that routing (the repaired database with its
   guides), so that a stopped routing need not repeat the repair.
