@@ -127,7 +127,8 @@ The tenth iteration then stood at half of its work, at 1,592 violations,
 from 05:47 UTC until at least 07:09 UTC with the process at one thread's
 CPU: one worker held it for over 80 minutes, so the routing was not
 converging when this record was written, about 6 h 40 min into the
-session, and the session's end stops it. The stages after it (sizing on the routed wires, the
+session, and it was stopped then. The build folder keeps the databases
+up to ``6_3_route.odb``, from which the ECO starts. The stages after it (sizing on the routed wires, the
 clock-slew and antenna stages, the final stage), the top's GDS and views,
 the sign-off of both levels together, the own checks that read the routed
 top and ``make handoff`` have not run on these sources, and the top of the
